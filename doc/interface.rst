@@ -1,0 +1,299 @@
+Musala-GEMV interface
+=====================
+
+Musala-GEMV computes y = W x for INT8 weights pruned 2:4 along the input
+dimension. You load the activation vector over a 64-bit stream, then send the
+pruned weights over a 640-bit stream, and the engine returns eight INT32 rows
+per result beat. Software controls it over AXI4-Lite. This page gives what is
+seen at the ports and registers of the top level, ``gemv_top``, and of the
+hardened partition, ``gemv_part``, for ``LANE_GROUPS`` = 4.
+
+Data formats
+------------
+
+A layer has R rows and K columns. K is a multiple of 8 from 8 to 8,192, and R
+is a multiple of 8 from 8 to 65,528. Activations and weights are signed
+two's-complement INT8. Every sum wraps at 32 bits.
+
+Activation i is byte i mod 8 of activation word i / 8, so a row needs
+W = K / 8 words. Word n is carried on the n-th activation beat, with byte 0 in
+``act_data[7:0]``.
+
+A weight block holds columns 4j to 4j+3 of one row as two values and two
+positions:
+
+======= ======== =============================================
+bits    field    meaning
+======= ======== =============================================
+19:18   pos1     column 4j + pos1 of the second value
+17:16   pos0     column 4j + pos0 of the first value
+15:8    val1     second value
+7:0     val0     first value
+======= ======== =============================================
+
+A lane adds val0 x a[4j+pos0] + val1 x a[4j+pos1] to its accumulator. The two
+positions may be equal.
+
+Rows are computed eight at a time. Pass q computes rows 8q to 8q+7, and a
+layer has R / 8 passes. Partition p (0 to 3) computes rows 8q+2p and 8q+2p+1,
+and lane r (0 or 1) of each of its groups takes row 8q+2p+r. Group g (0 to 3)
+takes the contiguous activation words g S to (g+1) S - 1, where
+S = ceil(W / 4), and so the blocks 2gS to 2(g+1)S - 1 of its row. A pass is
+2S weight beats.
+
+Beat t (0 to 2S-1) of pass q carries, in lane slot L = 8p + 2g + r, block
+2gS + t of the row of that lane, in ``w_data[20L+19:20L]``. A slot whose block
+index is K/4 or more carries zero padding, which the lane neither reads nor
+adds. For example, at K = 40 the row has ten blocks and S = 2, so group 2
+carries blocks 8 and 9 and two padding slots, and group 3 carries padding only.
+
+The result beat of pass q carries row 8q+i in ``res_data[32i+31:32i]``.
+
+Top-level ports
+---------------
+
+================== ===== ======= ============================================
+port               dir   width   function
+================== ===== ======= ============================================
+``clk``            in    1       core clock, 943 ps
+``rst_n``          in    1       core reset, active low, asynchronous
+``aclk``           in    1       AXI4-Lite clock, ``clk`` divided by two
+``aresetn``        in    1       AXI4-Lite reset, active low, asynchronous
+``w_valid``        in    1       weight beat valid
+``w_ready``        out   1       weight beat accepted when both are high
+``w_data``         in    640     32 weight blocks, slot L in bits 20L+19:20L
+``act_valid``      in    1       activation beat valid
+``act_ready``      out   1       activation beat accepted when both are high
+``act_data``       in    64      one activation word
+``res_valid``      out   1       result beat valid
+``res_ready``      in    1       result beat accepted when both are high
+``res_data``       out   256     eight INT32 rows, row 8q+i in bits 32i+31:32i
+``s_axi_awaddr``   in    12      write address, byte address
+``s_axi_awvalid``  in    1
+``s_axi_awready``  out   1
+``s_axi_wdata``    in    32
+``s_axi_wstrb``    in    4       byte lane enables
+``s_axi_wvalid``   in    1
+``s_axi_wready``   out   1
+``s_axi_bresp``    out   2       OKAY, or SLVERR (see below)
+``s_axi_bvalid``   out   1
+``s_axi_bready``   in    1
+``s_axi_araddr``   in    12      read address, byte address
+``s_axi_arvalid``  in    1
+``s_axi_arready``  out   1
+``s_axi_rdata``    out   32
+``s_axi_rresp``    out   2
+``s_axi_rvalid``   out   1
+``s_axi_rready``   in    1
+``irq``            out   1       interrupt, active high, level
+``scan_clk``       in    1       scan shift clock, 100 MHz, asynchronous
+``test_mode``      in    1       selects ``scan_clk`` on both clock trees
+``scan_en``        in    1       shift enable
+``scan_in``        in    96      scan chain inputs
+``scan_out``       out   96      scan chain outputs
+================== ===== ======= ============================================
+
+The weight, activation and result streams use the usual valid/ready rules. A
+sender keeps valid and data stable until the beat is accepted, and ready may
+fall without a transfer. ``w_data`` and ``act_data`` are sampled only when
+valid and ready are both high. ``res_data`` is stable while ``res_valid`` is
+high and ``res_ready`` is low.
+
+Every ready and valid output is low while the reset of its own domain is in
+effect. The AXI4-Lite ready outputs are also low while the core reset is in
+effect, because the commands behind them need the core.
+
+The scan ports are listed in the test maps. Chains 0 to 79 belong to the
+partitions (chain 20p + c is chain c of partition p), and chains 80 to 95 to
+the top level. Each chain holds at most 300 flops. In functional use
+``test_mode`` and ``scan_en`` are held low and ``scan_clk`` may be left
+toggling or held.
+
+Port timing
+-----------
+
+All stream ports are timed against ``clk`` and the AXI4-Lite ports and
+``irq`` against ``aclk``. The budgets are given as the delay outside the
+block:
+
+==================================== ========= =========
+ports                                input     output
+==================================== ========= =========
+``w_*``, ``act_*``                   377 ps    377 ps
+``res_*``                            470 ps    470 ps
+``s_axi_*``, ``irq``                 850 ps    850 ps
+``scan_*`` (shift mode)              4 ns      4 ns
+==================================== ========= =========
+
+``aclk`` must be edge-aligned with ``clk``. The skew between the two at the
+ports must stay within 20 ps in either direction, and paths between the two
+clocks are timed with that skew added to their uncertainty. Every output is
+launched from a register and every input is captured by one, with buffers
+only in between, so the block adds no combinational path between ports.
+
+Operation
+---------
+
+A layer runs as follows.
+
+1. Write K and R into their registers.
+2. Write CTRL with START set. The write response is returned once the core
+   has taken the command. BUSY then reads 1, or a refusal bit is set.
+3. Send exactly K / 8 activation beats. ``act_ready`` is high only in this
+   phase.
+4. Send exactly R / 8 x 2S weight beats. ``w_ready`` is high only in this
+   phase, and only while every weight FIFO of every partition has room.
+5. Accept R / 8 result beats, one for each pass, in pass order.
+6. DONE is set, and ``irq`` rises if enabled, once the last result beat has
+   been accepted. BUSY is cleared at the same time.
+
+Weight beats may be sent without gaps, and the engine takes one beat every
+cycle while the partitions keep pace. A low ``res_ready`` stops, in turn, the
+drain of results, the lanes, the weight FIFOs and finally ``w_ready``. No
+result is dropped.
+
+K and R are latched at START. A write to K or R during a layer takes effect at
+the next START.
+
+A BIST pass runs March C- on all 16 macros at once at core speed. Write CTRL
+with BIST_START set. BUSY is set for the pass, and BIST_DONE is set when every
+macro has finished. BIST_RESULT then gives, for each macro, a fail bit and the
+first failing address, which is the address of the first read of the pass, in
+time order, whose data differed from the expected background. A BIST pass
+overwrites the activations, so load them again before the next layer.
+
+Registers
+---------
+
+All registers are 32 bits wide. Reserved bits read 0 and ignore writes. A
+byte lane is written only when its ``s_axi_wstrb`` bit is set.
+
+=========== ================= ====== ==============================================
+address     name              access contents
+=========== ================= ====== ==============================================
+0x000       CTRL              W      bit 0 START, bit 1 BIST_START; reads 0
+0x004       STATUS            R/W1C  see below
+0x008       IRQ_ENABLE        RW     one enable for each STATUS bit 1 to 7
+0x00C       K                 RW     bits 13:0, number of columns
+0x010       R                 RW     bits 16:0, number of rows
+0x014       CONFIG            R      bits 3:0 LANE_GROUPS, bits 15:8 weight FIFO depth
+0x040+4m    BIST_RESULT[m]    R      bit 31 FAIL, bits 7:0 first failing address
+=========== ================= ====== ==============================================
+
+BIST_RESULT[m] belongs to bank m mod 4 of partition m / 4, for m from 0 to
+15. Each bank holds activation words 4a + (m mod 4) at address a.
+
+===== ============= ==========================================================
+bit   name          set when
+===== ============= ==========================================================
+0     BUSY          a layer or a BIST pass runs; read only
+1     DONE          the last result beat of a layer has been accepted
+2     START_BUSY    START was refused because BUSY was set
+3     START_RANGE   START was refused because K or R was out of range
+4     BIST_BUSY     BIST_START was refused because BUSY was set
+5     BIST_DONE     a BIST pass has ended
+6     BIST_FAIL     at least one macro failed the last BIST pass
+7     CORE_RESET    the core reset has been in effect
+===== ============= ==========================================================
+
+Bits 1 to 7 are sticky and are cleared by writing 1. BIST_FAIL is also
+cleared when a BIST pass starts. ``irq`` is high while any STATUS bit from 1
+to 7 is set together with its IRQ_ENABLE bit.
+
+Reads of unmapped addresses return 0 with SLVERR, and writes to them, or to
+read-only registers, are ignored and answered with SLVERR.
+
+The slave takes one write and one read at a time. It accepts a write address
+and its data in either order, and takes no new write until the previous write
+response has been accepted. A read returns its data in the cycle after the
+address is accepted at the earliest.
+
+Where requests meet
+-------------------
+
+================================================ ==========================================================
+case                                             outcome
+================================================ ==========================================================
+START while BUSY                                 refused, START_BUSY set, the running operation goes on
+BIST_START while BUSY                            refused, BIST_BUSY set, the running operation goes on
+START with K or R out of range                   refused, START_RANGE set, nothing starts
+START and BIST_START in one write                START is taken first, and BIST_START then sees its BUSY
+write to K or R during a layer                   stored, used by the next START
+read of BIST_RESULT during a pass                returns the pass so far; valid once BIST_DONE is set
+two groups read one bank in one cycle            one is served and the other stalls a cycle, round robin;
+                                                 the order is free and results do not depend on it
+activation write and a read on one bank          cannot meet, because the load phase ends before the first
+                                                 weight beat is accepted
+weight or activation beat outside its phase      refused, ready stays low
+extra weight or activation beats                 refused, ready stays low
+write to CTRL while the core is in reset         not accepted until the core reset ends; a write already
+                                                 accepted is answered with SLVERR and has no effect
+================================================ ==========================================================
+
+Resets
+------
+
+Both resets are asserted and released synchronously. ``rst_n`` is sampled by
+a two-flop synchronizer on ``clk`` and ``aresetn`` by one on ``aclk``, so a
+reset takes effect at the second rising edge of its clock at which the port is
+seen low, and ends at the second rising edge at which it is seen high.
+
+``rst_n`` must be held low for at least 8 ``clk`` cycles and ``aresetn`` for
+at least 4 ``aclk`` cycles. The two may be asserted and released in any
+order.
+
+A core reset alone abandons any layer or BIST pass, empties the weight FIFOs
+and the result buffers, restores every credit and clears BUSY and the BIST
+results. The contents of the activation banks are undefined afterwards. The
+AXI4-Lite registers keep their values, CORE_RESET is set, and the slave takes
+no new access until the core reset has ended.
+
+An AXI4-Lite reset alone returns every register to 0 and lowers ``irq``. A
+running layer or BIST pass goes on, and BUSY shows its state once the reset
+has ended. A DONE or BIST_DONE that falls inside the AXI4-Lite reset is not
+recorded.
+
+Partition ports
+---------------
+
+Each partition has one clock pin. Every data and control port is registered
+on both sides of the boundary. ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+and the scan chain ends reach the partition through buffers only. The
+partition's ``rst_n`` is the synchronized core reset, held high while
+``test_mode`` is 1.
+
+================= ===== ======= ===============================================
+port              dir   width   function
+================= ===== ======= ===============================================
+``clk``           in    1       core clock, or ``scan_clk`` in shift
+``rst_n``         in    1       synchronized core reset, active low
+``test_mode``     in    1       test mode
+``scan_en``       in    1       shift enable
+``scan_in``       in    20      scan chain inputs
+``scan_out``      out   20      scan chain outputs
+``wt_valid``      in    1       weight beat for this partition
+``wt_data``       in    160     lane slot 2g + r in bits 20(2g+r)+19:20(2g+r)
+``wt_credit``     out   1       one FIFO entry freed by the last group
+``act_valid``     in    1       activation word to write
+``act_addr``      in    10      activation word index
+``act_data``      in    64      activation word
+``cfg_start``     in    1       one-cycle pulse at START
+``cfg_words``     in    11      W = K / 8, stable from ``cfg_start`` on
+``cfg_span``      in    9       S = ceil(W / 4), stable from ``cfg_start`` on
+``psum_valid``    out   1       one result beat pushed, one cycle per beat
+``psum_data``     out   64      row 2p in bits 31:0, row 2p+1 in bits 63:32
+``psum_credit``   in    1       one result buffer entry freed at the top
+``bist_start``    in    1       one-cycle pulse, starts March C- on all banks
+``bist_done``     out   1       high from the end of a pass to the next start
+``bist_fail``     out   4       fail bit of each bank, valid with ``bist_done``
+``bist_addr``     out   32      first failing address of bank b in 8b+7:8b
+================= ===== ======= ===============================================
+
+``wt_credit`` returns one credit for each weight FIFO entry that all groups
+have read. The top holds 16 credits for each partition, one for each FIFO
+entry, and sends a beat only when every partition has one.
+
+``psum_valid`` is a push, not a valid/ready handshake. The partition holds a
+credit count that starts at 4, the depth of the result buffer that the top
+keeps for it, sends a beat only against a credit, and gets one back for every
+``psum_credit`` pulse.
