@@ -56,9 +56,9 @@ Top-level ports
 port               dir   width   function
 ================== ===== ======= ============================================
 ``clk``            in    1       core clock, 943 ps
-``rst_n``          in    1       core reset, active low, asynchronous
+``rst_n``          in    1       core reset, active low, synchronized inside
 ``aclk``           in    1       AXI4-Lite clock, ``clk`` divided by two
-``aresetn``        in    1       AXI4-Lite reset, active low, asynchronous
+``aresetn``        in    1       AXI4-Lite reset, active low, synchronized inside
 ``w_valid``        in    1       weight beat valid
 ``w_ready``        out   1       weight beat accepted when both are high
 ``w_data``         in    640     32 weight blocks, slot L in bits 20L+19:20L
@@ -129,7 +129,8 @@ ports                                input     output
 ports must stay within 20 ps in either direction, and paths between the two
 clocks are timed with that skew added to their uncertainty. Every output is
 launched from a register and every input is captured by one, with buffers
-only in between, so the block adds no combinational path between ports.
+only in between, so the block adds no combinational path between ports. The
+one exception is the reset gate after each ready and valid output register.
 
 Operation
 ---------
