@@ -12,9 +12,9 @@ module gemv_act_ingress (
     output wire         act_ready,
     input  wire [63:0]  act_data,
 
-    output reg  [3:0]   part_act_valid,
-    output reg  [39:0]  part_act_addr,
-    output reg  [255:0] part_act_data
+    output reg          spine_valid,
+    output reg  [9:0]   spine_addr,
+    output reg  [63:0]  spine_data
 );
 
     // Accept exactly W words
@@ -62,18 +62,18 @@ module gemv_act_ingress (
         data_q <= act_data;
     end
 
-    // Spine registers, one set per partition
+    // Spine register, broadcast to all partitions
     always @(posedge clk) begin
         if (!rst_n) begin
-            part_act_valid <= 4'd0;
+            spine_valid <= 1'b0;
         end else begin
-            part_act_valid <= {4{beat_q}};
+            spine_valid <= beat_q;
         end
     end
 
     always @(posedge clk) begin
-        part_act_addr <= {4{addr_q}};
-        part_act_data <= {4{data_q}};
+        spine_addr <= addr_q;
+        spine_data <= data_q;
     end
 
 endmodule

@@ -8,7 +8,7 @@ module gemv_bist_sched (
     output wire         bist_finish,
     output wire         bist_failed,
 
-    output reg  [3:0]   part_bist_start,
+    output reg          bist_start,
     input  wire [3:0]   part_bist_done,
     input  wire [15:0]  part_bist_fail,
     input  wire [127:0] part_bist_addr,
@@ -20,9 +20,9 @@ module gemv_bist_sched (
     // Start all partitions together
     always @(posedge clk) begin
         if (!rst_n) begin
-            part_bist_start <= 4'd0;
+            bist_start <= 1'b0;
         end else begin
-            part_bist_start <= {4{bist_go}};
+            bist_start <= bist_go;
         end
     end
 

@@ -8,7 +8,7 @@ module gemv_result_buffer (
 
     input  wire [3:0]   part_psum_valid,
     input  wire [255:0] part_psum_data,
-    output reg  [3:0]   part_psum_credit,
+    output reg          psum_credit,
 
     output wire         res_valid,
     input  wire         res_ready,
@@ -45,9 +45,9 @@ module gemv_result_buffer (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            part_psum_credit <= 4'd0;
+            psum_credit <= 1'b0;
         end else begin
-            part_psum_credit <= {4{pop}};
+            psum_credit <= pop;
         end
     end
 

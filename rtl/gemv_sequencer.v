@@ -26,9 +26,9 @@ module gemv_sequencer (
     output wire [6:1]  status_event,
     output wire        bist_go_event,
 
-    output reg  [3:0]  cfg_start,
-    output reg  [43:0] cfg_words,
-    output reg  [35:0] cfg_span
+    output reg         cfg_start,
+    output reg  [10:0] cfg_words,
+    output reg  [8:0]  cfg_span
 );
 
     // Take each command once
@@ -138,15 +138,15 @@ module gemv_sequencer (
     // Drive partition configuration
     always @(posedge clk) begin
         if (!rst_n) begin
-            cfg_start <= 4'd0;
+            cfg_start <= 1'b0;
         end else begin
-            cfg_start <= {4{layer_start}};
+            cfg_start <= layer_start;
         end
     end
 
     always @(posedge clk) begin
-        cfg_words <= {4{words}};
-        cfg_span  <= {4{span}};
+        cfg_words <= words;
+        cfg_span  <= span;
     end
 
 endmodule

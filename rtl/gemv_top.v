@@ -140,9 +140,9 @@ module gemv_top (
     wire [8:0]   span;
     wire [12:0]  passes;
     wire         bist_go;
-    wire [3:0]   cfg_start;
-    wire [43:0]  cfg_words;
-    wire [35:0]  cfg_span;
+    wire         cfg_start;
+    wire [10:0]  cfg_words;
+    wire [8:0]   cfg_span;
 
     gemv_sequencer u_sequencer (
         .clk           (core_clk),
@@ -170,9 +170,9 @@ module gemv_top (
 
     // Activation ingress
     wire         load_done;
-    wire [3:0]   part_act_valid;
-    wire [39:0]  part_act_addr;
-    wire [255:0] part_act_data;
+    wire         act_spine_valid;
+    wire [9:0]   act_spine_addr;
+    wire [63:0]  act_spine_data;
 
     gemv_act_ingress u_act_ingress (
         .clk            (core_clk),
@@ -183,14 +183,14 @@ module gemv_top (
         .act_valid      (act_valid),
         .act_ready      (act_ready),
         .act_data       (act_data),
-        .part_act_valid (part_act_valid),
-        .part_act_addr  (part_act_addr),
-        .part_act_data  (part_act_data)
+        .spine_valid    (act_spine_valid),
+        .spine_addr     (act_spine_addr),
+        .spine_data     (act_spine_data)
     );
 
     // Weight ingress
-    wire [3:0]   part_wt_valid;
-    wire [639:0] part_wt_data;
+    wire         wt_spine_valid;
+    wire [639:0] wt_spine_data;
     wire [3:0]   part_wt_credit;
 
     gemv_wt_ingress u_wt_ingress (
@@ -203,22 +203,22 @@ module gemv_top (
         .w_valid        (w_valid),
         .w_ready        (w_ready),
         .w_data         (w_data),
-        .part_wt_valid  (part_wt_valid),
-        .part_wt_data   (part_wt_data),
+        .spine_valid    (wt_spine_valid),
+        .spine_data     (wt_spine_data),
         .part_wt_credit (part_wt_credit)
     );
 
     // Result path
     wire [3:0]   part_psum_valid;
     wire [255:0] part_psum_data;
-    wire [3:0]   part_psum_credit;
+    wire         psum_credit;
 
     gemv_result_buffer u_result_buffer (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
         .part_psum_valid  (part_psum_valid),
         .part_psum_data   (part_psum_data),
-        .part_psum_credit (part_psum_credit),
+        .psum_credit      (psum_credit),
         .res_valid        (res_valid),
         .res_ready        (res_ready),
         .res_data         (res_data),
@@ -226,7 +226,7 @@ module gemv_top (
     );
 
     // BIST scheduler
-    wire [3:0]   part_bist_start;
+    wire         bist_start;
     wire [3:0]   part_bist_done;
     wire [15:0]  part_bist_fail;
     wire [127:0] part_bist_addr;
@@ -237,7 +237,7 @@ module gemv_top (
         .bist_go         (bist_go),
         .bist_finish     (bist_finish),
         .bist_failed     (bist_failed),
-        .part_bist_start (part_bist_start),
+        .bist_start      (bist_start),
         .part_bist_done  (part_bist_done),
         .part_bist_fail  (part_bist_fail),
         .part_bist_addr  (part_bist_addr),
@@ -253,19 +253,19 @@ module gemv_top (
         .scan_en     (scan_en),
         .scan_in     (scan_in[19:0]),
         .scan_out    (scan_out[19:0]),
-        .wt_valid    (part_wt_valid[0]),
-        .wt_data     (part_wt_data[159:0]),
+        .wt_valid    (wt_spine_valid),
+        .wt_data     (wt_spine_data[159:0]),
         .wt_credit   (part_wt_credit[0]),
-        .act_valid   (part_act_valid[0]),
-        .act_addr    (part_act_addr[9:0]),
-        .act_data    (part_act_data[63:0]),
-        .cfg_start   (cfg_start[0]),
-        .cfg_words   (cfg_words[10:0]),
-        .cfg_span    (cfg_span[8:0]),
+        .act_valid   (act_spine_valid),
+        .act_addr    (act_spine_addr),
+        .act_data    (act_spine_data),
+        .cfg_start   (cfg_start),
+        .cfg_words   (cfg_words),
+        .cfg_span    (cfg_span),
         .psum_valid  (part_psum_valid[0]),
         .psum_data   (part_psum_data[63:0]),
-        .psum_credit (part_psum_credit[0]),
-        .bist_start  (part_bist_start[0]),
+        .psum_credit (psum_credit),
+        .bist_start  (bist_start),
         .bist_done   (part_bist_done[0]),
         .bist_fail   (part_bist_fail[3:0]),
         .bist_addr   (part_bist_addr[31:0])
@@ -278,19 +278,19 @@ module gemv_top (
         .scan_en     (scan_en),
         .scan_in     (scan_in[39:20]),
         .scan_out    (scan_out[39:20]),
-        .wt_valid    (part_wt_valid[1]),
-        .wt_data     (part_wt_data[319:160]),
+        .wt_valid    (wt_spine_valid),
+        .wt_data     (wt_spine_data[319:160]),
         .wt_credit   (part_wt_credit[1]),
-        .act_valid   (part_act_valid[1]),
-        .act_addr    (part_act_addr[19:10]),
-        .act_data    (part_act_data[127:64]),
-        .cfg_start   (cfg_start[1]),
-        .cfg_words   (cfg_words[21:11]),
-        .cfg_span    (cfg_span[17:9]),
+        .act_valid   (act_spine_valid),
+        .act_addr    (act_spine_addr),
+        .act_data    (act_spine_data),
+        .cfg_start   (cfg_start),
+        .cfg_words   (cfg_words),
+        .cfg_span    (cfg_span),
         .psum_valid  (part_psum_valid[1]),
         .psum_data   (part_psum_data[127:64]),
-        .psum_credit (part_psum_credit[1]),
-        .bist_start  (part_bist_start[1]),
+        .psum_credit (psum_credit),
+        .bist_start  (bist_start),
         .bist_done   (part_bist_done[1]),
         .bist_fail   (part_bist_fail[7:4]),
         .bist_addr   (part_bist_addr[63:32])
@@ -303,19 +303,19 @@ module gemv_top (
         .scan_en     (scan_en),
         .scan_in     (scan_in[59:40]),
         .scan_out    (scan_out[59:40]),
-        .wt_valid    (part_wt_valid[2]),
-        .wt_data     (part_wt_data[479:320]),
+        .wt_valid    (wt_spine_valid),
+        .wt_data     (wt_spine_data[479:320]),
         .wt_credit   (part_wt_credit[2]),
-        .act_valid   (part_act_valid[2]),
-        .act_addr    (part_act_addr[29:20]),
-        .act_data    (part_act_data[191:128]),
-        .cfg_start   (cfg_start[2]),
-        .cfg_words   (cfg_words[32:22]),
-        .cfg_span    (cfg_span[26:18]),
+        .act_valid   (act_spine_valid),
+        .act_addr    (act_spine_addr),
+        .act_data    (act_spine_data),
+        .cfg_start   (cfg_start),
+        .cfg_words   (cfg_words),
+        .cfg_span    (cfg_span),
         .psum_valid  (part_psum_valid[2]),
         .psum_data   (part_psum_data[191:128]),
-        .psum_credit (part_psum_credit[2]),
-        .bist_start  (part_bist_start[2]),
+        .psum_credit (psum_credit),
+        .bist_start  (bist_start),
         .bist_done   (part_bist_done[2]),
         .bist_fail   (part_bist_fail[11:8]),
         .bist_addr   (part_bist_addr[95:64])
@@ -328,19 +328,19 @@ module gemv_top (
         .scan_en     (scan_en),
         .scan_in     (scan_in[79:60]),
         .scan_out    (scan_out[79:60]),
-        .wt_valid    (part_wt_valid[3]),
-        .wt_data     (part_wt_data[639:480]),
+        .wt_valid    (wt_spine_valid),
+        .wt_data     (wt_spine_data[639:480]),
         .wt_credit   (part_wt_credit[3]),
-        .act_valid   (part_act_valid[3]),
-        .act_addr    (part_act_addr[39:30]),
-        .act_data    (part_act_data[255:192]),
-        .cfg_start   (cfg_start[3]),
-        .cfg_words   (cfg_words[43:33]),
-        .cfg_span    (cfg_span[35:27]),
+        .act_valid   (act_spine_valid),
+        .act_addr    (act_spine_addr),
+        .act_data    (act_spine_data),
+        .cfg_start   (cfg_start),
+        .cfg_words   (cfg_words),
+        .cfg_span    (cfg_span),
         .psum_valid  (part_psum_valid[3]),
         .psum_data   (part_psum_data[255:192]),
-        .psum_credit (part_psum_credit[3]),
-        .bist_start  (part_bist_start[3]),
+        .psum_credit (psum_credit),
+        .bist_start  (bist_start),
         .bist_done   (part_bist_done[3]),
         .bist_fail   (part_bist_fail[15:12]),
         .bist_addr   (part_bist_addr[127:96])

@@ -15,8 +15,8 @@ module gemv_wt_ingress (
     output wire         w_ready,
     input  wire [639:0] w_data,
 
-    output reg  [3:0]   part_wt_valid,
-    output reg  [639:0] part_wt_data,
+    output reg          spine_valid,
+    output reg  [639:0] spine_data,
     input  wire [3:0]   part_wt_credit
 );
 
@@ -128,14 +128,14 @@ module gemv_wt_ingress (
     // Spine registers
     always @(posedge clk) begin
         if (!rst_n) begin
-            part_wt_valid <= 4'd0;
+            spine_valid <= 1'b0;
         end else begin
-            part_wt_valid <= {4{beat_q}};
+            spine_valid <= beat_q;
         end
     end
 
     always @(posedge clk) begin
-        part_wt_data <= data_q;
+        spine_data <= data_q;
     end
 
 endmodule
