@@ -1,0 +1,35 @@
+# gemv_part constraints shared by the modes
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# OCV derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it gets twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Port groups
+set data_inputs [get_ports {rst_n wt_valid wt_data[*] act_valid act_addr[*] act_data[*] \
+                            cfg_start cfg_words[*] cfg_span[*] psum_credit bist_start}]
+set data_outputs [get_ports {wt_credit psum_valid psum_data[*] bist_done bist_fail[*] bist_addr[*]}]
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+
+# Drivers and loads
+# Every input is launched by a spine register of the top that sits beside the
+# pin, and every output is captured by one, so the ports see that register
+# and a few microns of wire. Views for the top are written without drivers.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell SDFHx2_ASAP7_75t_L -pin QN [concat $data_inputs $test_inputs]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
+set_load 2 [concat $data_outputs $test_outputs]

@@ -1,0 +1,15 @@
+# gemv_part functional mode
+
+set clk_period 943
+source constraints/gemv_part_common.sdc
+
+# Scan is off in functional use
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Port budgets
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 377 [concat $data_inputs $test_inputs]
+set_input_delay {*}$outside -min 0 [concat $data_inputs $test_inputs]
+set_output_delay {*}$outside -max 377 [concat $data_outputs $test_outputs]
+set_output_delay {*}$outside -min 0 [concat $data_outputs $test_outputs]

@@ -1,0 +1,23 @@
+# gemv_part memory BIST mode
+
+set clk_period 943
+source constraints/gemv_part_common.sdc
+
+# Scan is off during BIST
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold the BIST select at 1 so that the banks are timed on their BIST paths.
+# The register maps to a flop with an inverting output, so its pin reads 0.
+set bist_select [get_pins -of_objects [get_cells -hierarchical *bist_active*] -filter "direction == output"]
+if {[llength $bist_select] != 1} {
+    error "mbist: expected one BIST select register, found [llength $bist_select]"
+}
+set_case_analysis 0 $bist_select
+
+# Port budgets
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 377 [concat $data_inputs $test_inputs]
+set_input_delay {*}$outside -min 0 [concat $data_inputs $test_inputs]
+set_output_delay {*}$outside -max 377 [concat $data_outputs $test_outputs]
+set_output_delay {*}$outside -min 0 [concat $data_outputs $test_outputs]

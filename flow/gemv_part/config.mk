@@ -1,0 +1,52 @@
+# gemv_part flow settings
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR := $(PROJECT_ROOT)/flow/gemv_part
+
+export DESIGN_NAME = gemv_part
+export DESIGN_NICKNAME = gemv_part
+export PLATFORM = asap7
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gemv_part_func.sdc
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/gemv_part_func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/lib/rc.tcl
+
+# Synthesis
+# The stock adder map and RVT-first mapping leave the 8x8 multipliers short
+# of the period, so map adders with ABC and offer all three Vt flavours.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/lib/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+export DIE_AREA = 0 0 112.32 110.16
+export CORE_AREA = 1.08 1.08 111.24 109.08
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export SCAN_CHAINS = 20
+export SCAN_CHAIN_MAX = 300
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
+export SCAN_MAP = $(PROJECT_ROOT)/build/gemv_part/gemv_part_scan_map.txt
+
+# Clock tree and routing
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1

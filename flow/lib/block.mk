@@ -1,0 +1,96 @@
+# Flow targets of a hardened level
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 is the only flop with Q and has no scan twin: bar it so that every
+# flop maps to DFFHQN, which scan_swap.tcl turns into SDFH.
+DONT_USE_BASE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+# flow_block: the stage targets of block $(1)
+define flow_block
+
+$(1)_WORK := $$(PROJECT_ROOT)/build/$(1)
+$(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_RTL ?= $$(sort $$(wildcard $$(PROJECT_ROOT)/rtl/*.v))
+$(1)_SETTINGS = DONT_USE_CELLS="$$(DONT_USE_BASE) $$($(1)_DONT_USE)" $$($(1)_ORFS_VARS)
+$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	FLOW_HOME=$$(FLOW_HOME) \
+	DESIGN_CONFIG=$$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$$($(1)_WORK) \
+	NUM_CORES=$$(NUM_CORES) \
+	VERILOG_FILES="$$($(1)_RTL)" \
+	$$($(1)_SETTINGS)
+$(1)_STAGE = $$(PYTHON) $$(PROJECT_ROOT)/flow/lib/stage.py --block $(1) \
+	--work $$($(1)_WORK) $$(if $$(FORCE),--force) \
+	--setting '$$($(1)_SETTINGS)'
+$(1)_COMMON = flow/$(1)/config.mk flow/lib/block.mk $$(wildcard flow/$(1)/block.mk) \
+	$$(wildcard constraints/$(1)_*.sdc)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-dplace $(1)-place
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-image $(1)-report $(1)-clean
+
+$(1)-synth:
+	$$($(1)_STAGE) --stage synth --output $$($(1)_RESULTS)/1_synth.odb \
+		--inputs $$($(1)_COMMON) flow/lib/synth.tcl \
+		--sources $$($(1)_RTL) --record $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil \
+		-- $$($(1)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	FLOW_DB=$$($(1)_RESULTS)/1_synth.odb FLOW_STAGE=synth $$($(1)_ORFS) run \
+		RUN_SCRIPT=$$(PROJECT_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_synth
+
+$(1)-floorplan: $(1)-synth
+	$$($(1)_STAGE) --stage floorplan --after synth --output $$($(1)_RESULTS)/2_floorplan.odb \
+		--inputs $$($(1)_COMMON) flow/lib/scan_swap.tcl \
+		$$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl) \
+		-- $$($(1)_ORFS) do-floorplan
+
+$(1)-gplace: $(1)-floorplan
+	$$($(1)_STAGE) --stage gplace --after floorplan --output $$($(1)_RESULTS)/3_4_place_resized.odb \
+		--inputs $$($(1)_COMMON) flow/lib/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl) \
+		-- $$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+
+$(1)-dplace: $(1)-gplace
+	$$($(1)_STAGE) --stage dplace --after gplace --output $$($(1)_RESULTS)/3_place.odb \
+		--inputs $$($(1)_COMMON) \
+		-- $$($(1)_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(1)-place: $(1)-dplace
+
+$(1)-cts: $(1)-dplace
+	$$($(1)_STAGE) --stage cts --after dplace --output $$($(1)_RESULTS)/4_cts.odb \
+		--inputs $$($(1)_COMMON) $$(wildcard flow/$(1)/clock.tcl) \
+		-- $$($(1)_ORFS) do-cts
+
+$(1)-route: $(1)-cts
+	$$($(1)_STAGE) --stage route --after cts --output $$($(1)_RESULTS)/5_route.odb \
+		--inputs $$($(1)_COMMON) \
+		-- $$($(1)_ORFS) do-route
+
+$(1)-final: $(1)-route
+	$$($(1)_STAGE) --stage final --after route --output $$($(1)_RESULTS)/6_final.odb \
+		--inputs $$($(1)_COMMON) $$(wildcard flow/$(1)/eco.tcl) \
+		-- $$($(1)_ORFS) do-final
+
+# Checks and records on the latest placed database
+$(1)_PLACED = $$(firstword $$(wildcard $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_4_place_resized.odb))
+
+$(1)-check:
+	FLOW_BLOCK=$(1) FLOW_DB=$$($(1)_PLACED) CHECK_EXPECT=$$(PROJECT_ROOT)/flow/$(1)/expect.tcl \
+		$$(OPENROAD) -no_init -no_splash -exit -threads 1 $$(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+$(1)-report:
+	FLOW_DB=$$($(1)_PLACED) FLOW_STAGE=place $$($(1)_ORFS) run \
+		RUN_SCRIPT=$$(PROJECT_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_place
+
+$(1)-image:
+	FLOW_DB=$$($(1)_PLACED) FLOW_IMAGE=$$($(1)_WORK)/$(1)_place.png \
+		xvfb-run -a $$(OPENROAD) -no_init -no_splash -exit -gui $$(PROJECT_ROOT)/flow/lib/image.tcl
+
+$(1)-clean:
+	rm -rf $$($(1)_WORK)
+
+endef

@@ -1,0 +1,7 @@
+# ASAP7 wire parasitics
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
+# at 19 ohm/um.
+set_wire_rc -clock -layer M5
