@@ -16,23 +16,20 @@ WORKLOAD_MACS = WORKLOAD_K * WORKLOAD_R // 2
 GOAL_MACS_PER_CYCLE = 54
 TOLERANCE = 0.01
 
-# Latencies are in cycles from the deciding cycle to the first cycle in
-# which the result can be used.
+# Latencies count from the cycle in which a step is decided to the first
+# cycle in which its result can be used.
 TIMING = {
     "weight_credits": 16,
     "fifo_depth": 16,
     "fifo_latency": 4,
     "credit_latency": 3,
-    "weight_gap": 0,
-    "prefetch_words": 2,
-    "read_latency": 2,
-    "request_gate": "fifo",
-    "hold_latency": 4,
-    "tree_latency": 2,
+    "group_stages": 6,
     "psum_credits": 4,
     "psum_latency": 3,
     "psum_credit_latency": 3,
 }
+
+STAGE_A1 = 0
 
 
 class ModelError(Exception):
@@ -46,12 +43,12 @@ def always(cycle):
 def new_partition(lane_groups, timing):
     groups = []
     for _ in range(lane_groups):
-        groups.append({"popped": 0, "requested": 0, "words": deque(), "hold": None})
+        groups.append({"popped": 0, "pipe": [None] * timing["group_stages"], "drain_full": False})
     return {
         "groups": groups,
         "rotation": [0] * gm.BANKS,
         "freed": 0,
-        "tree": deque(),
+        "psum_full": False,
         "psum_credits": timing["psum_credits"],
         "psum_returns": deque(),
         "buffer": deque(),
@@ -67,6 +64,7 @@ def simulate(k, r, lane_groups, timing=None, act_valid=always, w_valid=always, r
     passes = layer["passes"]
     total_beats = passes * per_pass
     real_words = [max(0, min(span, layer["words"] - g * span)) for g in range(lane_groups)]
+    stage_d = t["group_stages"] - 1
 
     parts = [new_partition(lane_groups, t) for _ in range(gm.PARTITIONS)]
     weight_credits = [t["weight_credits"]] * gm.PARTITIONS
@@ -77,7 +75,8 @@ def simulate(k, r, lane_groups, timing=None, act_valid=always, w_valid=always, r
     act_count = 0
     act_last = None
     w_count = 0
-    res_full = False
+    head_valid = False
+    spare_valid = False
     res_count = 0
 
     stats = {
@@ -86,6 +85,7 @@ def simulate(k, r, lane_groups, timing=None, act_valid=always, w_valid=always, r
         "first_result": None,
         "w_ready_low": 0,
         "conflicts": 0,
+        "drain_holds": 0,
         "max_slip": 0,
         "max_fifo": 0,
         "peak_macs": 0,
@@ -118,7 +118,7 @@ def simulate(k, r, lane_groups, timing=None, act_valid=always, w_valid=always, r
                 act_last = cycle
 
         # Accept a weight beat
-        weight_phase = act_last is not None and cycle > act_last + t["weight_gap"]
+        weight_phase = act_last is not None and cycle > act_last
         w_ready = weight_phase and w_count < total_beats and min(weight_credits) > 0
         if weight_phase and w_count < total_beats and not w_ready:
             stats["w_ready_low"] += 1
@@ -135,62 +135,69 @@ def simulate(k, r, lane_groups, timing=None, act_valid=always, w_valid=always, r
         for p, part in enumerate(parts):
             groups = part["groups"]
 
-            # Decide pops and read requests
-            pops = []
+            # Hold a group whose pass total finds its drain register full
+            frozen = []
+            for group in groups:
+                at_drain = group["pipe"][stage_d]
+                frozen.append(bool(at_drain and at_drain["last"] and group["drain_full"]))
+            if p == 0:
+                stats["drain_holds"] += sum(frozen)
+
+            # Arbitrate the requests waiting in A1
             asking = {}
             for g, group in enumerate(groups):
-                beat = group["popped"]
-                if beat < total_beats and beat < fifo_written:
-                    q, step = divmod(beat, per_pass)
-                    real = step // 2 < real_words[g]
-                    last = step == per_pass - 1
-                    ready = not real or (group["words"] and group["words"][0] <= cycle)
-                    if ready and not (last and group["hold"] is not None):
-                        pops.append((g, real, last, step))
-
-                if real_words[g] and len(group["words"]) < t["prefetch_words"]:
-                    m = group["requested"]
-                    q, j = divmod(m, real_words[g])
-                    first_beat = q * per_pass + 2 * j
-                    gated = t["request_gate"] == "fifo" and first_beat >= fifo_written
-                    if q < passes and not gated:
-                        asking.setdefault((g * span + j) % gm.BANKS, []).append(g)
-
-            # Grant one request per bank
-            grants = []
+                beat = group["pipe"][STAGE_A1]
+                if not frozen[g] and beat and beat["bank"] is not None:
+                    asking.setdefault(beat["bank"], []).append(g)
+            granted = set()
             for bank, groups_asking in asking.items():
                 start = part["rotation"][bank]
                 winner = min(groups_asking, key=lambda g: (g - start) % lane_groups)
                 part["rotation"][bank] = (winner + 1) % lane_groups
-                grants.append(winner)
-                stats["conflicts"] += len(groups_asking) - 1
+                granted.add(winner)
+                if p == 0:
+                    stats["conflicts"] += len(groups_asking) - 1
 
-            # Drain the holds into the tree
-            drain = all(group["hold"] is not None and group["hold"] <= cycle for group in groups)
-            drain = drain and len(part["tree"]) <= t["tree_latency"]
+            # Take the drain registers into the tree
+            take = all(group["drain_full"] for group in groups) and not part["psum_full"]
 
-            # Push a partial sum to the top
-            push = bool(part["tree"]) and part["tree"][0] <= cycle and part["psum_credits"] > 0
+            # Push the partial sums to the top
+            push = part["psum_full"] and part["psum_credits"] > 0
 
-            # Update at the clock edge
-            for g, real, last, step in pops:
-                group = groups[g]
-                group["popped"] += 1
-                if real and step % 2:
-                    group["words"].popleft()
-                if real:
-                    macs += 2 * gm.LANES
-                if last:
-                    group["hold"] = cycle + t["hold_latency"]
-            for g in grants:
-                groups[g]["words"].append(cycle + t["read_latency"])
-                groups[g]["requested"] += 1
-            if drain:
-                for group in groups:
-                    group["hold"] = None
-                part["tree"].append(cycle + t["tree_latency"])
+            # Advance every group by one stage
+            for g, group in enumerate(groups):
+                if frozen[g]:
+                    continue
+                pipe = group["pipe"]
+                front = pipe[STAGE_A1]
+                front_moves = front is None or front["bank"] is None or g in granted
+
+                leaving = pipe[stage_d]
+                if leaving and leaving["last"]:
+                    group["drain_full"] = True
+                elif take:
+                    group["drain_full"] = False
+                pipe[1:] = [front if front_moves else None] + pipe[1:stage_d]
+
+                popped = None
+                beat = group["popped"]
+                if front_moves and beat < total_beats and beat < fifo_written:
+                    step = beat % per_pass
+                    j = step // 2
+                    real = j < real_words[g]
+                    bank = (g * span + j) % gm.BANKS if real and step % 2 == 0 else None
+                    popped = {"last": step == per_pass - 1, "bank": bank}
+                    group["popped"] += 1
+                    macs += 2 * gm.LANES if real else 0
+                pipe[STAGE_A1] = popped if front_moves else front
+            for g, group in enumerate(groups):
+                if frozen[g] and take:
+                    group["drain_full"] = False
+
+            if take:
+                part["psum_full"] = True
             if push:
-                part["tree"].popleft()
+                part["psum_full"] = take
                 part["psum_credits"] -= 1
                 part["buffer"].append(cycle + t["psum_latency"])
 
@@ -202,7 +209,7 @@ def simulate(k, r, lane_groups, timing=None, act_valid=always, w_valid=always, r
                 credit_returns.append((cycle + t["credit_latency"], p))
             stats["max_slip"] = max(stats["max_slip"], fastest - slowest)
 
-            # Check the FIFO bound
+            # Check the FIFO and buffer bounds
             held = fifo_written - slowest + sum(1 for due in fifo_arrivals if due <= cycle + 1)
             stats["max_fifo"] = max(stats["max_fifo"], held)
             if held > t["fifo_depth"]:
@@ -214,17 +221,21 @@ def simulate(k, r, lane_groups, timing=None, act_valid=always, w_valid=always, r
         stats["real_macs"] += macs
 
         # Hand out the result beat
-        accept = res_full and res_ready(cycle)
-        if accept:
-            res_full = False
+        taken = head_valid and res_ready(cycle)
+        if taken:
             res_count += 1
             if stats["first_result"] is None:
                 stats["first_result"] = cycle
-        if not res_full and all(part["buffer"] and part["buffer"][0] <= cycle for part in parts):
+        pop = not spare_valid and all(part["buffer"] and part["buffer"][0] <= cycle for part in parts)
+        if pop:
             for part in parts:
                 part["buffer"].popleft()
                 part["psum_returns"].append(cycle + t["psum_credit_latency"])
-            res_full = True
+        if not head_valid or taken:
+            head_valid = spare_valid or pop
+            spare_valid = False
+        elif pop:
+            spare_valid = True
 
         cycle += 1
 
