@@ -5,6 +5,7 @@
 
 `define LANE_GROUPS   4
 `define WT_FIFO_DEPTH 16
+`define WT_FIFO_BITS  4
 `define PART_CHAINS   20
 `define TOP_CHAINS    16
 `define PSUM_CREDITS  4
