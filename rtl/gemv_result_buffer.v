@@ -107,11 +107,13 @@ module gemv_result_buffer (
         end
     end
 
+    // Load the spare whenever it is empty, which keeps res_ready off its
+    // 256 enables. spare_valid alone says whether it holds a beat.
     always @(posedge clk) begin
         if (head_free) begin
             head_data <= spare_valid ? spare_data : assembled;
         end
-        if (!head_free && pop) begin
+        if (!spare_valid) begin
             spare_data <= assembled;
         end
     end
