@@ -1,0 +1,55 @@
+# Musala-GEMV top level
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export GEMV_TOP_DIR = $(PROJECT_ROOT)/flow/gemv_top
+
+export PLATFORM = asap7
+export DESIGN_NAME = gemv_top
+export DESIGN_NICKNAME = gemv_top
+
+# Partition views, written by make gemv_top-views
+PART_VIEWS ?= $(PROJECT_ROOT)/build/gemv_top/views
+export PART_LEF ?= $(PART_VIEWS)/gemv_part.lef
+export PART_LIB ?= $(PART_VIEWS)/gemv_part_slow.lib
+export ADDITIONAL_LEFS = $(PART_LEF)
+export ADDITIONAL_LIBS = $(PART_LIB)
+
+# Synthesis: flat, with the partition as a black box
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v $(PROJECT_ROOT)/rtl/*/*.v))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
+export SYNTH_BLACKBOXES = gemv_part
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gemv_top_func.sdc
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/gemv_top_func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/lib/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan: notched die from the partition size
+export DIE_AREA = $(shell tclsh $(GEMV_TOP_DIR)/outline.tcl die $(PART_LEF))
+export CORE_AREA = $(shell tclsh $(GEMV_TOP_DIR)/outline.tcl core $(PART_LEF))
+export FOOTPRINT_TCL = $(GEMV_TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(GEMV_TOP_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(GEMV_TOP_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export PDN_TCL = $(GEMV_TOP_DIR)/pdn.tcl
+
+# Scan: every flop but the reset synchronizers
+export SCAN_EXCLUDE = *rst_sync*stage* *reset_sync*stage*
+
+# Placement
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+
+# Routing: M8 and M9 carry only the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export SKIP_REPORT_METRICS = 1
+
+# Final report: the drop analysis needs M8 and M9 resistance
+export PRE_FINAL_REPORT_TCL = $(GEMV_TOP_DIR)/rc.tcl

@@ -1,0 +1,108 @@
+# Top pin plan
+
+source $::env(GEMV_TOP_DIR)/outline.tcl
+set outline [top_outline $::env(PART_LEF)]
+set die_w [dict get $outline die_w]
+set die_h [dict get $outline die_h]
+set notch_x [dict get $outline notch_x]
+set spine_lo [dict get $outline spine_lo]
+set spine_hi [dict get $outline spine_hi]
+set column_x [expr {$notch_x - [dict get $outline channel]}]
+
+# Expand bus names into bit names, most significant bit last
+proc bits {name msb {lsb 0}} {
+  set names {}
+  for {set i $lsb} {$i <= $msb} {incr i} {
+    lappend names "$name\[$i\]"
+  }
+  return $names
+}
+
+# Spread pins evenly over every second track of the given layers along one edge.
+# Side says where the die lies from the edge (north, south, east or west), because the notch's edges face inward.
+proc spread {names layers side edge from to} {
+  set tech [ord::get_db_tech]
+  set slots {}
+  foreach layer_name $layers {
+    set layer [$tech findLayer $layer_name]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set tracks [$grid getGridX]
+    } else {
+      set tracks [$grid getGridY]
+    }
+    set width [expr {[$layer getWidth] / 1000.0}]
+    set step 0
+    foreach track $tracks {
+      set position [expr {$track / 1000.0}]
+      if {$position < $from || $position > $to} {
+        continue
+      }
+      if {[incr step] % 2 == 0} {
+        lappend slots [list $position $layer_name $width]
+      }
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
+  set count [llength $names]
+  if {$count > [llength $slots]} {
+    error "pins: $count pins but [llength $slots] slots between $from and $to on $layers"
+  }
+  set depth 0.192
+  set index 0
+  foreach name $names {
+    lassign [lindex $slots [expr {int($index * [llength $slots] / $count)}]] position layer width
+    switch $side {
+      north { set location [list $position [expr {$edge + $depth / 2}]]; set size [list $width $depth] }
+      south { set location [list $position [expr {$edge - $depth / 2}]]; set size [list $width $depth] }
+      east  { set location [list [expr {$edge + $depth / 2}] $position]; set size [list $depth $width] }
+      west  { set location [list [expr {$edge - $depth / 2}] $position]; set size [list $depth $width] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr index
+  }
+  puts [format "pins: %d placed from %.3f to %.3f um on %s" $count $from $to $layers]
+}
+
+# Weights and activations on the notch, west edge
+set notch_west [concat act_valid act_ready [bits act_data 63] [bits w_data 255]]
+spread $notch_west {M4 M6} west $notch_x [expr {$spine_hi + 1}] [expr {$die_h - 1}]
+
+# Rest of the weights on the notch, south edge
+set notch_south [concat w_valid w_ready [bits w_data 639 256]]
+spread $notch_south {M5 M7} south $spine_hi [expr {$notch_x + 1}] [expr {$die_w - 1}]
+
+# Results on the south edge of the east column
+set results [concat res_valid res_ready [bits res_data 255]]
+spread $results {M5 M7} north 0 [expr {$column_x + 1}] [expr {$die_w - 1}]
+
+# Clocks, resets and test controls on the east edge beside the spine
+set controls {clk aclk rst_n aresetn scan_clk test_mode scan_en}
+spread $controls {M4} west $die_w [expr {$spine_lo + 4}] [expr {$spine_hi - 4}]
+
+# AXI4-Lite and the interrupt below them
+set axi [concat \
+  [bits s_axi_awaddr 11] s_axi_awvalid s_axi_awready \
+  [bits s_axi_wdata 31] [bits s_axi_wstrb 3] s_axi_wvalid s_axi_wready \
+  [bits s_axi_bresp 1] s_axi_bvalid s_axi_bready \
+  [bits s_axi_araddr 11] s_axi_arvalid s_axi_arready \
+  [bits s_axi_rdata 31] [bits s_axi_rresp 1] s_axi_rvalid s_axi_rready irq]
+spread $axi {M4 M6} west $die_w [expr {$spine_lo - 60}] [expr {$spine_lo - 2}]
+
+# Scan chain ends at the south end of the east edge
+set scan [concat [bits scan_in 95] [bits scan_out 95]]
+spread $scan {M4 M6} west $die_w 2 [expr {$spine_lo - 62}]
+
+# Fail on any port left without a place
+set loose {}
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$term getBPins]] == 0} {
+    lappend loose [$term getName]
+  }
+}
+if {[llength $loose]} {
+  error "pins: no place for [llength $loose] ports: [lrange $loose 0 9]"
+}

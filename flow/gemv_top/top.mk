@@ -1,0 +1,20 @@
+# gemv_top make targets
+
+# Partition views for the top, written from the partition's placed database
+GEMV_TOP_VIEWS := $(PROJECT_ROOT)/build/gemv_top/views
+gemv_part_PLACED_DB ?= $(firstword $(wildcard $(gemv_part_RESULTS)/3_place.odb $(gemv_part_RESULTS)/3_4_place_resized.odb))
+
+gemv_top_ORFS_VARS = PART_VIEWS=$(GEMV_TOP_VIEWS)
+
+$(eval $(call flow_block,gemv_top))
+
+.PHONY: gemv_top-views
+gemv_top-views:
+	mkdir -p $(GEMV_TOP_VIEWS)
+	for corner in slow typical fast; do \
+		PART_DB=$(gemv_part_PLACED_DB) PART_SDC=$(PROJECT_ROOT)/constraints/gemv_part_func.sdc \
+		VIEW_CORNER=$$corner VIEW_DIR=$(GEMV_TOP_VIEWS) \
+		$(OPENROAD) -no_init -no_splash -exit -threads 4 $(PROJECT_ROOT)/flow/gemv_top/views.tcl \
+			> $(GEMV_TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+		echo "views: gemv_part $$corner written"; \
+	done

@@ -1,0 +1,34 @@
+# Partition abstract and timing views
+
+set corner $::env(VIEW_CORNER)
+set out $::env(VIEW_DIR)
+set platform /opt/orfs/flow/platforms/asap7
+
+# Load one corner only, because a second corner's clock-to-output would leak into this view
+set tags [dict create slow SS typical TT fast FF]
+set tag [dict get $tags $corner]
+foreach vt {L R SL} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_db $::env(PART_DB)
+
+# Read the partition SDC without its port drivers.
+# write_timing_model would count the clock driver into every arc and flatter hold at the top.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+source $::env(PART_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Write the views
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/gemv_part.lef
+}
+write_timing_model -library_name gemv_part_$corner -cell_name gemv_part $out/gemv_part_$corner.lib
+puts "views: $corner view of gemv_part in $out"
