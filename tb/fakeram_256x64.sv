@@ -55,7 +55,7 @@ module fakeram_256x64 (
                     place = find_text(path, "bank", i);
                     while (place >= 0 && !holds_bank) begin
                         i = place + 4;
-                        while (i < path.len() && (path[i] == "_" || path[i] == "["))
+                        while (i < path.len() && (path[i] == "_" || path[i] == "[" || path[i] == "\\"))
                             i = i + 1;
                         if (i < path.len() && path[i] == "0" + bank && (i + 1 >= path.len() || path[i + 1] < "0" || path[i + 1] > "9"))
                             holds_bank = 1;
@@ -72,7 +72,7 @@ module fakeram_256x64 (
     // Stuck bits for the BIST fault run come from the plusargs stuck0 to
     // stuck3, each "P,B,ADDR,BIT,VALUE" with ADDR in hex (+stuck0=2,1,35,17,1).
     // An instance takes a fault when its path contains "u_part<P>" and, after
-    // it, "bank" followed by any "_" or "[" characters and the digit B. This
+    // it, "bank" followed by any "_", "[" or "\" characters and the digit B. This
     // holds for RTL names and for the flattened or escaped names of a netlist.
     initial begin : setup
         string  path;

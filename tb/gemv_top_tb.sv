@@ -33,7 +33,9 @@ module gemv_top_tb;
 
     // Drive from the test process a little after the edge, because its
     // assignments would otherwise race the design's flops on the same edge.
-    localparam real DRIVE = 0.1;
+    // The simulator runs each such assignment as a delay and a blocking write,
+    // so every handshake is checked right after an edge, before any drive.
+    localparam real DRIVE = 0.05;
 
     localparam integer WEIGHT_BLOCKS = 524288;
     localparam integer MAX_ROWS      = 65536;
@@ -277,6 +279,7 @@ module gemv_top_tb;
         integer next_act;
         integer next_wt;
         logic [31:0] pick;
+        logic   fresh;
 
         cycle <= cycle + 1;
         if (cycle > watchdog_cycles)
@@ -338,8 +341,9 @@ module gemv_top_tb;
             end
         end
 
-        // Take up a new layer from the test
-        if (layer_request != layer_seen) begin
+        // Take up a new layer from the test, dropping any refused beat
+        fresh = layer_request != layer_seen;
+        if (fresh) begin
             layer_seen <= layer_request;
             lay_on <= 1'b1;
             next_act = 0;
@@ -354,6 +358,8 @@ module gemv_top_tb;
         if (random_inputs) begin
             act_valid <= stall_random() % 2 == 1;
             act_data <= {stall_random(), stall_random()};
+        end else if (fresh) begin
+            act_valid <= 1'b0;
         end else if (!(act_valid && !act_ready && feed_on)) begin
             pick = stall_random();
             if (feed_on && lay_on && (next_act < lay_words || extra_beats) && (pick % 100) >= act_gap_pct) begin
@@ -368,6 +374,8 @@ module gemv_top_tb;
         if (random_inputs) begin
             w_valid <= stall_random() % 2 == 1;
             w_data <= {20{stall_random()}};
+        end else if (fresh) begin
+            w_valid <= 1'b0;
         end else if (!(w_valid && !w_ready && feed_on)) begin
             pick = stall_random();
             if (feed_on && lay_on && (next_wt < lay_beats || extra_beats) && (pick % 100) >= wt_gap_pct) begin
@@ -613,6 +621,55 @@ module gemv_top_tb;
         read_check(STATUS, value, 32'hFFFF_FFFF, OKAY);
     endtask
 
+    // Count cycles of a hand-driven AXI sequence and stop a hung one
+    integer hand_cycles = 0;
+
+    task automatic hand_step(input string what);
+        @(posedge aclk);
+        hand_cycles = hand_cycles + 1;
+        if (hand_cycles > 2000)
+            fail($sformatf("AXI4-Lite slave stuck: %s", what));
+    endtask
+
+    task automatic hand_write_taken();
+        logic address_done;
+        logic data_done;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        hand_cycles = 0;
+        do begin
+            hand_step("write not taken");
+            if (s_axi_awvalid && s_axi_awready)
+                address_done = 1'b1;
+            if (s_axi_wvalid && s_axi_wready)
+                data_done = 1'b1;
+            if (address_done)
+                s_axi_awvalid <= #(DRIVE) 1'b0;
+            if (data_done)
+                s_axi_wvalid <= #(DRIVE) 1'b0;
+        end while (!(address_done && data_done));
+    endtask
+
+    // Offer a write with bready low and return once it is taken
+    task automatic hand_write(input logic [11:0] address, input logic [31:0] data);
+        s_axi_awaddr <= #(DRIVE) address;
+        s_axi_wdata <= #(DRIVE) data;
+        s_axi_wstrb <= #(DRIVE) 4'hF;
+        s_axi_bready <= #(DRIVE) 1'b0;
+        s_axi_awvalid <= #(DRIVE) 1'b1;
+        s_axi_wvalid <= #(DRIVE) 1'b1;
+        hand_write_taken();
+    endtask
+
+    task automatic hand_response();
+        s_axi_bready <= #(DRIVE) 1'b1;
+        hand_cycles = 0;
+        do
+            hand_step("no write response");
+        while (!(s_axi_bvalid && s_axi_bready));
+        s_axi_bready <= #(DRIVE) 1'b0;
+    endtask
+
     task automatic aclk_cycles(input integer count);
         repeat (count) @(posedge aclk);
     endtask
@@ -657,19 +714,23 @@ module gemv_top_tb;
         integer row;
         integer block;
         integer column;
-        logic [31:0] sum;
+        integer sum;
+        integer v0;
+        integer v1;
+        integer a0;
+        integer a1;
         logic [19:0] entry;
-        logic [7:0]  a0;
-        logic [7:0]  a1;
         for (row = 0; row < lay_r; row = row + 1) begin
-            sum = 32'd0;
+            sum = 0;
             for (block = 0; block < lay_blocks; block = block + 1) begin
                 entry = wt_mem[row * lay_blocks + block];
                 column = 4 * block + {30'd0, entry[17:16]};
-                a0 = act_mem[column / 8][8 * (column % 8) +: 8];
+                a0 = $signed(act_mem[column / 8][8 * (column % 8) +: 8]);
                 column = 4 * block + {30'd0, entry[19:18]};
-                a1 = act_mem[column / 8][8 * (column % 8) +: 8];
-                sum = sum + $signed(entry[7:0]) * $signed(a0) + $signed(entry[15:8]) * $signed(a1);
+                a1 = $signed(act_mem[column / 8][8 * (column % 8) +: 8]);
+                v0 = $signed(entry[7:0]);
+                v1 = $signed(entry[15:8]);
+                sum = sum + v0 * a0 + v1 * a1;
             end
             expected_row[row] = sum;
         end
@@ -740,6 +801,7 @@ module gemv_top_tb;
         set_irq(IRQ_LOW);
         status_check(other_bits);
         feed_on = 1'b0;
+        clk_cycles(2);
         $display("%s: layer K=%0d R=%0d done, %0d results checked", test_name, lay_k, lay_r, lay_passes);
     endtask
 
@@ -946,7 +1008,25 @@ module gemv_top_tb;
         set_stalls(0, 0, 0, 0, 1);
         set_irq(IRQ_DONE);
         run_layer(8192, 8);
+
+        // Accept the largest R, then abandon it with a core reset
+        prepare_layer(8, 65528);
+        set_irq(IRQ_ANY);
+        start_layer();
+        while (wt_taken < 64)
+            @(posedge clk);
+        status_check(BUSY);
+        @(posedge clk);
+        core_reset(8);
+        clk_cycles(4);
+        if (abandon_count != 1)
+            fail("the layer with R=65528 was not abandoned by the core reset");
+        feed_on = 1'b0;
+        status_check(CORE_RESET);
+        write_check(STATUS, CORE_RESET, OKAY);
         set_irq(IRQ_LOW);
+        status_check(32'h0);
+        $display("%s: START with R=65528 taken", test_name);
     endtask
 
     task automatic test_sizes();
@@ -1024,6 +1104,7 @@ module gemv_top_tb;
     task automatic run_bist_with_faults();
         integer m;
         longint started;
+        set_irq(IRQ_ANY);
         write_check(CTRL, 32'h2, OKAY);
         started = last_bcycle;
         while (1) begin
@@ -1050,7 +1131,7 @@ module gemv_top_tb;
     task automatic test_core_reset();
         write_check(IRQ_ENABLE, DONE | CORE_RESET, OKAY);
         set_stalls(0, 0, 0, 0, 1);
-        prepare_layer(32, 512);
+        prepare_layer(32, 4096);
         set_irq(IRQ_LOW);
         start_layer();
         while (wt_taken < 300)
@@ -1349,6 +1430,7 @@ module gemv_top_tb;
             read_check(K_REG, 8 * (n + 1), 32'hFFFF_FFFF, OKAY);
         end
         axi_gap = 0;
+        $display("%s: address before data and data before address taken", test_name);
 
         // Hold responses and run accesses back to back
         bready_delay = 5;
@@ -1361,6 +1443,7 @@ module gemv_top_tb;
         end
         bready_delay = 0;
         rready_delay = 0;
+        $display("%s: held responses stayed stable", test_name);
         for (n = 0; n < 8; n = n + 1)
             axi_write(K_REG, 8 * n, 4'hF, 0);
         for (n = 0; n < 8; n = n + 1)
@@ -1368,36 +1451,28 @@ module gemv_top_tb;
         fork
             write_check(IRQ_ENABLE, DONE, OKAY);
             begin
+                logic [31:0] value;
                 s_axi_araddr <= #(DRIVE) K_REG;
                 s_axi_arvalid <= #(DRIVE) 1'b1;
                 s_axi_rready <= #(DRIVE) 1'b1;
-                while (!(s_axi_arvalid && s_axi_arready))
-                    @(posedge aclk);
+                hand_cycles = 0;
+                do
+                    hand_step("read beside a write not taken");
+                while (!(s_axi_arvalid && s_axi_arready));
                 s_axi_arvalid <= #(DRIVE) 1'b0;
-                while (!(s_axi_rvalid && s_axi_rready))
-                    @(posedge aclk);
+                do
+                    hand_step("no data for the read beside a write");
+                while (!(s_axi_rvalid && s_axi_rready));
+                value = s_axi_rdata;
                 s_axi_rready <= #(DRIVE) 1'b0;
-                if (s_axi_rdata != 56)
+                if (value != 56)
                     fail("read beside a write returned the wrong value");
             end
         join
-        $display("%s: ordering, held responses and overlapping accesses checked", test_name);
+        $display("%s: back-to-back and overlapping accesses checked", test_name);
 
         // Offer a second write while the first response is held
-        s_axi_awaddr <= #(DRIVE) K_REG;
-        s_axi_wdata <= #(DRIVE) 32'd16;
-        s_axi_wstrb <= #(DRIVE) 4'hF;
-        s_axi_awvalid <= #(DRIVE) 1'b1;
-        s_axi_wvalid <= #(DRIVE) 1'b1;
-        s_axi_bready <= #(DRIVE) 1'b0;
-        @(posedge aclk);
-        while (s_axi_awvalid || s_axi_wvalid) begin
-            if (s_axi_awvalid && s_axi_awready)
-                s_axi_awvalid <= #(DRIVE) 1'b0;
-            if (s_axi_wvalid && s_axi_wready)
-                s_axi_wvalid <= #(DRIVE) 1'b0;
-            @(posedge aclk);
-        end
+        hand_write(K_REG, 32'd16);
         s_axi_awaddr <= #(DRIVE) R_REG;
         s_axi_wdata <= #(DRIVE) 32'd24;
         s_axi_awvalid <= #(DRIVE) 1'b1;
@@ -1405,23 +1480,12 @@ module gemv_top_tb;
         aclk_cycles(12);
         if (!s_axi_bvalid || s_axi_bresp != OKAY)
             fail("first write response not waiting with OKAY");
-        s_axi_bready <= #(DRIVE) 1'b1;
-        @(posedge aclk);
-        s_axi_bready <= #(DRIVE) 1'b0;
-        while (s_axi_awvalid || s_axi_wvalid) begin
-            if (s_axi_awvalid && s_axi_awready)
-                s_axi_awvalid <= #(DRIVE) 1'b0;
-            if (s_axi_wvalid && s_axi_wready)
-                s_axi_wvalid <= #(DRIVE) 1'b0;
-            @(posedge aclk);
-        end
-        s_axi_bready <= #(DRIVE) 1'b1;
-        @(posedge aclk);
-        while (!(s_axi_bvalid && s_axi_bready))
-            @(posedge aclk);
-        s_axi_bready <= #(DRIVE) 1'b0;
+        hand_response();
+        hand_write_taken();
+        hand_response();
         read_check(K_REG, 16, 32'hFFFF_FFFF, OKAY);
         read_check(R_REG, 24, 32'hFFFF_FFFF, OKAY);
+        $display("%s: second write held off until the first response was taken", test_name);
 
         // Run a layer with the registers as left
         set_stalls(5, 5, 10, 0, 1);
@@ -1463,11 +1527,11 @@ module gemv_top_tb;
                 end
                 "stall_k32": begin
                     watchdog_cycles = 60000;
-                    test_stalls(32, 512, 2);
+                    test_stalls(32, 2048, 2);
                 end
                 "stall_k512": begin
                     watchdog_cycles = 60000;
-                    test_stalls(512, 128, 1);
+                    test_stalls(512, 512, 1);
                 end
                 "refusals": begin
                     watchdog_cycles = 60000;
