@@ -33,7 +33,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/gemv_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "gemv_part"],
   "platform": "asap7",
   "flow": {
     "config": "flow/gemv_top/config.mk",

@@ -863,6 +863,16 @@ module gemv_top_tb;
         integer row;
         integer block;
         folder = {"tests/cases/", name, "/"};
+
+        // Clear the arrays so that a short or missing file shows
+        case_layer[0] = 32'h0;
+        case_layer[1] = 32'h0;
+        for (i = 0; i < 4096; i = i + 1)
+            case_wt[i] = '0;
+        for (i = 0; i < 1024; i = i + 1) begin
+            case_act[i] = '0;
+            case_res[i] = '0;
+        end
         $readmemh({folder, "layer.hex"}, case_layer);
         lay_k = case_layer[0];
         lay_r = case_layer[1];
