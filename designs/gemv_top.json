@@ -15,7 +15,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stall_k32 +seed=2",

@@ -938,7 +938,19 @@ module gemv_top_tb;
 
     task automatic test_stalls(input integer k, input integer r, input integer layers);
         integer n;
+        longint layer_cycles;
         write_check(IRQ_ENABLE, DONE, OKAY);
+
+        // Take one weight beat a cycle when nothing stalls
+        set_stalls(0, 0, 0, 0, 1);
+        prepare_layer(k, r / 2);
+        set_irq(IRQ_DONE);
+        start_layer();
+        finish_layer(32'h0);
+        layer_cycles = last_res_cycle - first_act_cycle + 1;
+        $display("%s: unstalled layer took %0d cycles for %0d beats", test_name, layer_cycles, lay_words + lay_beats);
+        if (layer_cycles > lay_words + lay_beats + 40)
+            fail($sformatf("unstalled layer took %0d cycles, above %0d beats and 40 cycles of latency", layer_cycles, lay_words + lay_beats));
         for (n = 0; n < layers; n = n + 1) begin
             set_stalls(10 + 20 * n, 15 + 20 * n, 25, 8, 300);
             prepare_layer(k, r);
@@ -1124,6 +1136,9 @@ module gemv_top_tb;
                 break;
             if ((last_rdata & ~BIST_FAIL) != BUSY)
                 fail($sformatf("STATUS reads %h during BIST", last_rdata));
+            axi_read(BIST_RESULT);
+            if (last_resp != OKAY || (last_rdata[31] && last_rdata != bist_expected[0]))
+                fail($sformatf("BIST_RESULT[0] reads %h during the pass, expected 0 or %h", last_rdata, bist_expected[0]));
             if (cycle - started > 20000)
                 fail("BIST_DONE not seen within 20000 cycles");
         end
