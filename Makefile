@@ -12,12 +12,8 @@ $(eval $(call flow_block,gemv_part))
 # CI: the partition through global placement, then its checks
 .PHONY: ci-flow
 ci-flow: gemv_part-gplace
-	FLOW_BLOCK=gemv_part FLOW_DB=$(gemv_part_RESULTS)/3_4_place_resized.odb \
-		FLOW_SDC=$(PROJECT_ROOT)/constraints/gemv_part_func.sdc \
-		$(OPENROAD) -no_init -no_splash -exit -threads 1 flow/lib/checks.tcl
-	FLOW_BLOCK=gemv_part FLOW_DB=$(gemv_part_RESULTS)/3_4_place_resized.odb \
-		CHECK_EXPECT=$(PROJECT_ROOT)/flow/gemv_part/expect.tcl \
-		$(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory gemv_part-flow-checks gemv_part_PLACED=$(gemv_part_RESULTS)/3_4_place_resized.odb
+	$(MAKE) --no-print-directory gemv_part-check gemv_part_PLACED=$(gemv_part_RESULTS)/3_4_place_resized.odb
 
 .PHONY: help
 help:

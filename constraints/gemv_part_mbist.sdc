@@ -7,9 +7,10 @@ source constraints/gemv_part_common.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold the BIST select at 1 so that the banks are timed on their BIST paths.
-# The register maps to a flop with an inverting output, so its pin reads 0.
-set bist_select [get_pins -of_objects [get_cells -hierarchical *bist_active*] -filter "direction == output"]
+# Hold the BIST select (active in the BIST controller) at 1 so that every
+# collar is timed on its BIST path. The register maps to a flop whose only
+# output is QN, so its pin reads 0.
+set bist_select [get_pins -of_objects [get_cells -hierarchical *u_bist_ctrl.active*] -filter "direction == output"]
 if {[llength $bist_select] != 1} {
     error "mbist: expected one BIST select register, found [llength $bist_select]"
 }

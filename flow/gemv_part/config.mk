@@ -28,8 +28,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
-export DIE_AREA = 0 0 112.32 110.16
-export CORE_AREA = 1.08 1.08 111.24 109.08
+export DIE_AREA = 0 0 114.48 123.66
+export CORE_AREA = 1.08 1.08 113.40 122.58
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
@@ -45,6 +45,7 @@ export SCAN_CHAIN_MAX = 300
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
+export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
 export SCAN_MAP = $(PROJECT_ROOT)/build/gemv_part/gemv_part_scan_map.txt
 
 # Clock tree and routing

@@ -52,3 +52,13 @@ foreach {index x y orient} $plan {
   utl::info FLW 913 [format "bank %d %s at (%.3f, %.3f) %s" $index [$inst getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
 }
+
+# Keep cells out of a ring around each bank, so that its pins have room for
+# their escape wires and hold buffers
+set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+foreach entry $banks {
+  set box [[lindex $entry 1] getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}

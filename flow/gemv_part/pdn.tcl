@@ -20,9 +20,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM straps
 # The banks bring VDD and VSS out as M4 bars across their whole width, so
 # M5 straps cross them and meet the core M6 straps above.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 2 2 2}
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {2 2 2 2} -default
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-pdngen

@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 OPENROAD ?= openroad
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
@@ -28,18 +29,18 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 $(1)_STAGE = $$(PYTHON) $$(PROJECT_ROOT)/flow/lib/stage.py --block $(1) \
 	--work $$($(1)_WORK) $$(if $$(FORCE),--force) \
 	--setting '$$($(1)_SETTINGS)'
-$(1)_COMMON = flow/$(1)/config.mk flow/lib/block.mk $$(wildcard flow/$(1)/block.mk) \
+$(1)_COMMON = flow/$(1)/config.mk $$(wildcard flow/$(1)/block.mk) \
 	$$(wildcard constraints/$(1)_*.sdc)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-dplace $(1)-place
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-image $(1)-report $(1)-clean
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-check-cases $(1)-flow-checks $(1)-image $(1)-report $(1)-clean
 
 $(1)-synth:
 	$$($(1)_STAGE) --stage synth --output $$($(1)_RESULTS)/1_synth.odb \
 		--inputs $$($(1)_COMMON) flow/lib/synth.tcl \
 		--sources $$($(1)_RTL) --record $$($(1)_RESULTS)/1_1_yosys_canonicalize.rtlil \
-		-- $$($(1)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	FLOW_DB=$$($(1)_RESULTS)/1_synth.odb FLOW_STAGE=synth $$($(1)_ORFS) run \
+		-- $$($(1)_ORFS) do-yosys-canonicalize do-yosys do-1_synth run \
+		FLOW_DB=$$($(1)_RESULTS)/1_synth.odb FLOW_STAGE=synth \
 		RUN_SCRIPT=$$(PROJECT_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_synth
 
 $(1)-floorplan: $(1)-synth
@@ -79,16 +80,39 @@ $(1)-final: $(1)-route
 $(1)_PLACED = $$(firstword $$(wildcard $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_4_place_resized.odb))
 
 $(1)-check:
-	FLOW_BLOCK=$(1) FLOW_DB=$$($(1)_PLACED) CHECK_EXPECT=$$(PROJECT_ROOT)/flow/$(1)/expect.tcl \
+	FLOW_DB=$$($(1)_PLACED) CHECK_EXPECT=$$(PROJECT_ROOT)/flow/$(1)/expect.tcl \
+		CHECK_CONFIG=$$(PROJECT_ROOT)/flow/$(1)/config.mk \
 		$$(OPENROAD) -no_init -no_splash -exit -threads 1 $$(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# Every case under tests/cases must make the floorplan check fail
+$(1)-check-cases:
+	@for case in $$(wildcard $$(PROJECT_ROOT)/tests/cases/$(1)_*.mk $$(PROJECT_ROOT)/tests/cases/$(1)_*.tcl); do \
+	  config=$$(PROJECT_ROOT)/flow/$(1)/config.mk; database=$$($(1)_PLACED); \
+	  case $$$$case in \
+	    *.mk) cat $$$$config $$$$case > $$($(1)_WORK)/case_config.mk; config=$$($(1)_WORK)/case_config.mk ;; \
+	    *.tcl) FLOW_DB=$$$$database CASE_DB=$$($(1)_WORK)/case.odb \
+	             $$(OPENROAD) -no_init -no_splash -exit $$$$case > /dev/null; database=$$($(1)_WORK)/case.odb ;; \
+	  esac; \
+	  echo "[$(1) check cases] $$$$(basename $$$$case) must fail"; \
+	  if FLOW_DB=$$$$database CHECK_EXPECT=$$(PROJECT_ROOT)/flow/$(1)/expect.tcl CHECK_CONFIG=$$$$config \
+	       $$(OPENROAD) -no_init -no_splash -exit -threads 1 $$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
+	       > $$($(1)_WORK)/case.log; then \
+	    echo "[$(1) check cases] $$$$(basename $$$$case) passed the check: FAIL"; exit 1; \
+	  fi; \
+	  grep -E "^MISS|CHECK" $$($(1)_WORK)/case.log; \
+	done; echo "[$(1) check cases] every case refused"
+
+$(1)-flow-checks:
+	$$(PROJECT_ROOT)/flow/lib/run_checks.sh $(1) $$($(1)_PLACED) $$($(1)_ORFS)
 
 $(1)-report:
 	FLOW_DB=$$($(1)_PLACED) FLOW_STAGE=place $$($(1)_ORFS) run \
 		RUN_SCRIPT=$$(PROJECT_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_place
 
 $(1)-image:
-	FLOW_DB=$$($(1)_PLACED) FLOW_IMAGE=$$($(1)_WORK)/$(1)_place.png \
-		xvfb-run -a $$(OPENROAD) -no_init -no_splash -exit -gui $$(PROJECT_ROOT)/flow/lib/image.tcl
+	ODB_FILE=$$($(1)_PLACED) DEF_FILE=$$($(1)_WORK)/$(1)_place.def \
+		$$(OPENROAD) -no_init -no_splash -exit $$(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+	$$(PYTHON_EXE) $$(PROJECT_ROOT)/flow/lib/image.py $$($(1)_WORK)/$(1)_place.def $$($(1)_WORK)/$(1)_place.png
 
 $(1)-clean:
 	rm -rf $$($(1)_WORK)

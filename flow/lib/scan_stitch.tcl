@@ -1,0 +1,131 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set limit $::env(SCAN_CHAIN_MAX)
+
+# Collect the scan flops with their placed centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set count [llength $flops]
+set length [expr {($count + $chains - 1) / $chains}]
+if {$length > $limit} {
+  utl::error FLW 930 "scan: $count flops need chains of $length, over the limit of $limit"
+}
+utl::info FLW 931 "scan: $count flops in $chains chains of at most $length"
+
+# Cut the core into one vertical strip per chain, west to east, so that
+# chain c lies nearest its pins. Each chain climbs the west half of its
+# strip and comes back down the east half, so that both of its ends lie
+# near the spine edge.
+set flops [lsort -integer -index 1 $flops]
+set order {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+  set half [expr {[llength $strip] / 2}]
+  set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+  set members [concat $up $down]
+
+  # End on a flop whose output reaches no port, so that scan_out keeps a net of its own
+  for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
+    set net [[[lindex $members $last 0] findITerm QN] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      break
+    }
+  }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  lappend order $members
+}
+
+# Remove the tie that drove an output port in the RTL
+proc release_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  $bterm disconnect
+  if {$net eq "NULL"} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[regexp {^(TIELO|TIEHI|BUF)} [[$inst getMaster] getName]]} {
+      set loaded 0
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set loaded 1
+        }
+      }
+      if {!$loaded} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  if {[llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Output net of a flop, created when QN drives nothing
+proc flop_output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch each chain from scan_in[c] to scan_out[c]
+set map [open $::env(SCAN_MAP) w]
+puts $map "# chain, position, flop; every SDFH inverts, QN = !SI while shifting"
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $order $chain]
+  set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$in_bterm getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_bterm connect $previous
+  }
+  set position 0
+  foreach entry $members {
+    set inst [lindex $entry 0]
+    set scan_in_pin [$inst findITerm SI]
+    $scan_in_pin disconnect
+    $scan_in_pin connect $previous
+    set previous [flop_output_net $block $inst]
+    puts $map "$chain $position [$inst getName]"
+    incr position
+  }
+  release_port_net $block "scan_out\[$chain\]"
+  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  lappend lengths [llength $members]
+}
+close $map
+utl::info FLW 932 "scan: chain lengths $lengths, map in $::env(SCAN_MAP)"
+
+# Write the summary table of the chains
+set summary [open [file rootname $::env(SCAN_MAP)]_summary.rst w]
+set rule "===== =============== ================ ======"
+puts $summary "Scan chains of $::env(DESIGN_NAME)\n[string repeat = [string length "Scan chains of $::env(DESIGN_NAME)"]]\n"
+puts $summary "Every chain starts and ends on the spine edge. Each SDFH flop inverts the"
+puts $summary "shifted data, so a chain of odd length inverts it.\n"
+puts $summary $rule
+puts $summary [format "%-5s %-15s %-16s %-6s" chain "input" "output" flops]
+puts $summary $rule
+for {set chain 0} {$chain < $chains} {incr chain} {
+  puts $summary [format "%-5d %-15s %-16s %6d" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" [lindex $lengths $chain]]
+}
+puts $summary $rule
+puts $summary [format "%-38s %6d" total $count]
+puts $summary $rule
+close $summary
