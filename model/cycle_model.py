@@ -286,7 +286,8 @@ def read_figure(path):
         raise ModelError(f"cannot read {path}: {error}")
     values = set()
     for number, line in enumerate(lines, 1):
-        if "layer_cycles" not in line or not line.lstrip().startswith("FIGURE"):
+        words = line.split()
+        if words[:2] != ["FIGURE", "layer_cycles"]:
             continue
         match = FIGURE_LINE.match(line.strip())
         if not match:
