@@ -5,10 +5,14 @@
 create_clock -name clk -period 943 [get_ports clk]
 create_clock -name aclk -period 1886 [get_ports aclk]
 
-# Functional use holds the test controls low, so the clock muxes pass clk and aclk
-set_case_analysis 0 [get_ports test_mode]
-# Shift is off in functional use
-set_case_analysis 0 [get_ports scan_en]
+# Functional use holds the test controls low, so the clock muxes pass clk and aclk.
+# The flow sets GEMV_TEST_PINS_FREE and leaves them free, because the resizer builds no buffer tree on a held scan_en
+# and repairs no hold on the shift paths.
+if {![info exists ::env(GEMV_TEST_PINS_FREE)]} {
+  set_case_analysis 0 [get_ports test_mode]
+  # Shift is off in functional use
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source constraints/gemv_top_common.sdc
 

@@ -20,6 +20,7 @@ export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SYNTH_BLACKBOXES = gemv_part
 export SDC_FILE = $(PROJECT_ROOT)/constraints/gemv_top_func.sdc
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/gemv_top_func.sdc
+export GEMV_TEST_PINS_FREE = 1
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
@@ -42,6 +43,10 @@ export SCAN_EXCLUDE = *rst_sync*stage* *reset_sync*stage*
 
 # Placement
 export PLACE_DENSITY = 0.55
+
+# Place without the timing-driven mode for now.
+# Its rebuffering stops with RSZ-2008 on the port buffer that drives the partitions' scan_en pins, which load 1.6 pF each in a view from the placed partition.
+export GPL_TIMING_DRIVEN = 0
 export TNS_END_PERCENT = 100
 
 # Routing: M8 and M9 carry only the grid

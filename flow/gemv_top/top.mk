@@ -4,7 +4,9 @@
 GEMV_TOP_VIEWS := $(PROJECT_ROOT)/build/gemv_top/views
 gemv_part_PLACED_DB ?= $(firstword $(wildcard $(gemv_part_RESULTS)/3_place.odb $(gemv_part_RESULTS)/3_4_place_resized.odb))
 
-gemv_top_ORFS_VARS = PART_VIEWS=$(GEMV_TOP_VIEWS)
+# Hash the partition views and the outline into the settings, because the stage stamps read neither file
+GEMV_TOP_INPUTS_ID := $(shell cat $(GEMV_TOP_VIEWS)/gemv_part* $(PROJECT_ROOT)/flow/gemv_top/outline.tcl 2>/dev/null | sha256sum | cut -c1-16)
+gemv_top_ORFS_VARS = PART_VIEWS=$(GEMV_TOP_VIEWS) GEMV_TOP_INPUTS_ID=$(GEMV_TOP_INPUTS_ID)
 
 $(eval $(call flow_block,gemv_top))
 
