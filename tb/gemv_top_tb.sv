@@ -144,6 +144,7 @@ module gemv_top_tb;
     integer lay_beats = 2;
 
     integer layer_request = 0;
+    integer layer_cancel = 0;
     logic   start_sent = 1'b0;
     logic   feed_on = 1'b0;
     logic   extra_beats = 1'b0;
@@ -160,6 +161,7 @@ module gemv_top_tb;
     logic   core_checked = 1'b0;
     integer core_reset_age = 0;
     integer layer_seen = 0;
+    integer cancel_seen = 0;
     logic   lay_on = 1'b0;
     integer act_taken = 0;
     integer wt_taken = 0;
@@ -339,6 +341,12 @@ module gemv_top_tb;
                     done_count <= done_count + 1;
                 end
             end
+        end
+
+        // Drop a layer that the test knows did not start
+        if (layer_cancel != cancel_seen) begin
+            cancel_seen <= layer_cancel;
+            lay_on <= 1'b0;
         end
 
         // Take up a new layer from the test, dropping any refused beat
@@ -1154,6 +1162,14 @@ module gemv_top_tb;
     endtask
 
     task automatic test_core_reset();
+        integer offset;
+        integer taken_after;
+        integer refused_by_reset;
+        integer answered_slverr;
+        logic [1:0] response;
+        taken_after = 0;
+        refused_by_reset = 0;
+        answered_slverr = 0;
         write_check(IRQ_ENABLE, DONE | CORE_RESET, OKAY);
         set_stalls(0, 0, 0, 0, 1);
         prepare_layer(32, 4096);
@@ -1205,6 +1221,50 @@ module gemv_top_tb;
         read_check(STATUS, CORE_RESET, 32'hFFFF_FFFF, OKAY);
         write_check(STATUS, CORE_RESET, OKAY);
         set_irq(IRQ_LOW);
+
+        // Reset the core alone in each cycle of a START write
+        set_stalls(0, 0, 0, 0, 1);
+        prepare_layer(64, 32);
+        for (offset = 0; offset < 16; offset = offset + 1) begin
+            write_check(K_REG, 64, OKAY);
+            write_check(R_REG, 32, OKAY);
+            start_sent = 1'b0;
+            layer_request = layer_request + 1;
+            feed_on = 1'b1;
+            clk_cycles(2 + offset % 2);
+            start_sent = 1'b1;
+            set_irq(IRQ_ANY);
+            fork
+                axi_write(CTRL, 32'h1, 4'hF, 0);
+                begin
+                    clk_cycles(offset);
+                    core_reset(8);
+                    clk_cycles(2);
+                    layer_request = layer_request + 1;
+                end
+            join
+            response = last_resp;
+            if (response == SLVERR)
+                answered_slverr = answered_slverr + 1;
+            aclk_cycles(16);
+            axi_read(STATUS);
+            if (last_rdata[0] && response == SLVERR)
+                fail("START answered SLVERR took effect");
+            if (last_rdata[0]) begin
+                finish_layer(CORE_RESET);
+                taken_after = taken_after + 1;
+            end else begin
+                layer_cancel = layer_cancel + 1;
+                if ((last_rdata & ~DONE) != CORE_RESET)
+                    fail($sformatf("STATUS reads %h after a START cut by a core reset", last_rdata));
+                refused_by_reset = refused_by_reset + 1;
+            end
+            feed_on = 1'b0;
+            write_check(STATUS, CORE_RESET | DONE, OKAY);
+            set_irq(IRQ_LOW);
+            status_check(32'h0);
+        end
+        $display("%s: START cut by a core reset at 16 offsets, %0d answered SLVERR, %0d ran after the reset, %0d did not run", test_name, answered_slverr, taken_after, refused_by_reset);
 
         // Run a complete layer with new activations
         set_stalls(5, 5, 10, 2, 100);
