@@ -20,7 +20,8 @@ module gemv_drain (
     localparam [2:0] CREDITS = `PSUM_CREDITS;
 
     reg        psum_full;
-    reg [63:0] psum;
+    reg [63:0] psum_partial;
+    reg [63:0] psum_carry;
     reg [2:0]  credits;
 
     assign take = (&drain_full) & ~psum_full;
@@ -28,8 +29,8 @@ module gemv_drain (
     wire push = psum_full & (credits != 3'd0);
 
     // Sum the partials of each row
-    // The G partials pass a chain of carry-save rows, so that only one
-    // carry chain remains before the psum register.
+    // The psum register holds each row in carry-save form, and the carry
+    // chain is left to the push into the output register.
     genvar r;
     genvar g;
     generate
@@ -54,7 +55,14 @@ module gemv_drain (
 
             always @(posedge clk) begin
                 if (take) begin
-                    psum[32*r +: 32] <= partial[G-1] + {carry[G-1][30:0], 1'b0};
+                    psum_partial[32*r +: 32] <= partial[G-1];
+                    psum_carry[32*r +: 32]   <= {carry[G-1][30:0], 1'b0};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (push) begin
+                    psum_data[32*r +: 32] <= psum_partial[32*r +: 32] + psum_carry[32*r +: 32];
                 end
             end
         end
@@ -88,12 +96,6 @@ module gemv_drain (
             psum_valid <= 1'b0;
         end else begin
             psum_valid <= push;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (push) begin
-            psum_data <= psum;
         end
     end
 

@@ -147,7 +147,7 @@ module gemv_group_ctrl #(
         end
     end
 
-    // A2 and A3 follow unless the group holds
+    // Advance the stage flags unless the group holds
     always @(posedge clk) begin
         if (!rst_n || clear) begin
             a2_valid <= 1'b0;
@@ -164,8 +164,10 @@ module gemv_group_ctrl #(
         end
     end
 
+    // Copy A1 even when its request lost, so that the grant only reaches
+    // a2_valid and not the enables of the whole stage.
     always @(posedge clk) begin
-        if (!hold && a1_valid && a1_moves) begin
+        if (!hold && a1_valid) begin
             a2_real  <= a1_real;
             a2_odd   <= a1_odd;
             a2_first <= a1_first;

@@ -52,25 +52,37 @@ module gemv_lane (
     end
 
     // M1 adds both products to the accumulator
-    // The three operands are reduced by one carry-save row first, so that
-    // only one 32-bit carry chain remains in the stage.
-    reg  [31:0] sum;
-    wire [31:0] start  = sum_first ? 32'd0 : sum;
-    wire [31:0] term0  = {{16{product0[15]}}, product0};
-    wire [31:0] term1  = {{16{product1[15]}}, product1};
-    wire [31:0] partial = start ^ term0 ^ term1;
-    wire [30:0] carry  = (start[30:0] & term0[30:0]) | (start[30:0] & term1[30:0]) | (term0[30:0] & term1[30:0]);
+    // The sum is kept as a low half, a high half and the carry pending
+    // between them, so that the stage holds two 16-bit adds instead of one
+    // 32-bit add. The pending carry is folded in by D.
+    reg  [15:0] low;
+    reg  [15:0] high;
+    reg  [1:0]  pending;
+
+    wire [15:0] low_start     = sum_first ? 16'd0 : low;
+    wire [15:0] high_start    = sum_first ? 16'd0 : high;
+    wire [1:0]  pending_start = sum_first ? 2'd0 : pending;
+
+    wire [15:0] low_partial = low_start ^ product0 ^ product1;
+    wire [15:0] low_carry   = (low_start & product0) | (low_start & product1) | (product0 & product1);
+    wire [17:0] low_sum     = {2'b00, low_partial} + {1'b0, low_carry, 1'b0};
+
+    // Each negative product takes one from the high half
+    wire [2:0]  high_step = {1'b0, pending_start} - {2'b00, product0[15]} - {2'b00, product1[15]};
+    wire [15:0] high_sum  = high_start + {{13{high_step[2]}}, high_step};
 
     always @(posedge clk) begin
         if (sum_load) begin
-            sum <= partial + {carry, 1'b0};
+            low     <= low_sum[15:0];
+            pending <= low_sum[17:16];
+            high    <= high_sum;
         end
     end
 
     // D keeps the pass total
     always @(posedge clk) begin
         if (drain_load) begin
-            drain <= sum;
+            drain <= {high + {14'd0, pending}, low};
         end
     end
 
