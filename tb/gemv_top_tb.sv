@@ -700,7 +700,6 @@ module gemv_top_tb;
     endtask
 
     task automatic both_resets();
-        @(posedge aclk);
         rst_n <= #(DRIVE) 1'b0;
         aresetn <= #(DRIVE) 1'b0;
         aclk_cycles(4);
@@ -1295,9 +1294,7 @@ module gemv_top_tb;
         // Reset the AXI side alone, then access it at once
         set_irq(IRQ_ANY);
         @(posedge aclk);
-        aresetn <= #(DRIVE) 1'b0;
-        aclk_cycles(6);
-        aresetn <= #(DRIVE) 1'b1;
+        axi_reset(6);
         aclk_cycles(2);
         set_irq(IRQ_LOW);
         status_check(BUSY);
@@ -1357,11 +1354,7 @@ module gemv_top_tb;
         s_axi_arvalid <= #(DRIVE) 1'b0;
         s_axi_bready <= #(DRIVE) 1'b0;
         s_axi_rready <= #(DRIVE) 1'b0;
-        rst_n <= #(DRIVE) 1'b0;
-        aresetn <= #(DRIVE) 1'b0;
-        aclk_cycles(4);
-        rst_n <= #(DRIVE) 1'b1;
-        aresetn <= #(DRIVE) 1'b1;
+        both_resets();
         clk_cycles(8);
         read_check(STATUS, 32'h0, ~CORE_RESET, OKAY);
         read_check(K_REG, 0, 32'hFFFF_FFFF, OKAY);
