@@ -1,0 +1,36 @@
+// Late address into an SRAM macro
+
+module macro_case (clk, start, result);
+    input clk;
+    input start;
+    output result;
+
+    wire [20:0] chain;
+    wire [63:0] data;
+
+    DFFHQNx1_ASAP7_75t_R launch (.CLK(clk), .D(start), .QN(chain[0]));
+    BUFx2_ASAP7_75t_R delay0 (.A(chain[0]), .Y(chain[1]));
+    BUFx2_ASAP7_75t_R delay1 (.A(chain[1]), .Y(chain[2]));
+    BUFx2_ASAP7_75t_R delay2 (.A(chain[2]), .Y(chain[3]));
+    BUFx2_ASAP7_75t_R delay3 (.A(chain[3]), .Y(chain[4]));
+    BUFx2_ASAP7_75t_R delay4 (.A(chain[4]), .Y(chain[5]));
+    BUFx2_ASAP7_75t_R delay5 (.A(chain[5]), .Y(chain[6]));
+    BUFx2_ASAP7_75t_R delay6 (.A(chain[6]), .Y(chain[7]));
+    BUFx2_ASAP7_75t_R delay7 (.A(chain[7]), .Y(chain[8]));
+    BUFx2_ASAP7_75t_R delay8 (.A(chain[8]), .Y(chain[9]));
+    BUFx2_ASAP7_75t_R delay9 (.A(chain[9]), .Y(chain[10]));
+    BUFx2_ASAP7_75t_R delay10 (.A(chain[10]), .Y(chain[11]));
+    BUFx2_ASAP7_75t_R delay11 (.A(chain[11]), .Y(chain[12]));
+    BUFx2_ASAP7_75t_R delay12 (.A(chain[12]), .Y(chain[13]));
+    BUFx2_ASAP7_75t_R delay13 (.A(chain[13]), .Y(chain[14]));
+    BUFx2_ASAP7_75t_R delay14 (.A(chain[14]), .Y(chain[15]));
+    BUFx2_ASAP7_75t_R delay15 (.A(chain[15]), .Y(chain[16]));
+    BUFx2_ASAP7_75t_R delay16 (.A(chain[16]), .Y(chain[17]));
+    BUFx2_ASAP7_75t_R delay17 (.A(chain[17]), .Y(chain[18]));
+    BUFx2_ASAP7_75t_R delay18 (.A(chain[18]), .Y(chain[19]));
+    BUFx2_ASAP7_75t_R delay19 (.A(chain[19]), .Y(chain[20]));
+    fakeram_256x64 ram (.clk(clk), .ce_in(chain[20]), .we_in(chain[20]),
+        .addr_in({chain[20], chain[20], chain[20], chain[20], chain[20], chain[20], chain[20], chain[20]}), .rd_out(data));
+    DFFHQNx1_ASAP7_75t_R capture (.CLK(clk), .D(data[0]), .QN(result));
+
+endmodule

@@ -1,0 +1,73 @@
+// Partition stand-in whose chain 7 skips its first flop
+
+module gemv_part (clk, rst_n, test_mode, scan_en, scan_in, scan_out);
+    input clk;
+    input rst_n;
+    input test_mode;
+    input scan_en;
+    input [19:0] scan_in;
+    output [19:0] scan_out;
+
+    wire link0;
+    wire link1;
+    wire link2;
+    wire link3;
+    wire link4;
+    wire link5;
+    wire link6;
+    wire link7;
+    wire link8;
+    wire link9;
+    wire link10;
+    wire link11;
+    wire link12;
+    wire link13;
+    wire link14;
+    wire link15;
+    wire link16;
+    wire link17;
+    wire link18;
+    wire link19;
+
+    SDFHx1_ASAP7_75t_R first0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(link0));
+    SDFHx1_ASAP7_75t_R second0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link0), .QN(scan_out[0]));
+    SDFHx1_ASAP7_75t_R first1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(link1));
+    SDFHx1_ASAP7_75t_R second1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link1), .QN(scan_out[1]));
+    SDFHx1_ASAP7_75t_R first2 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(link2));
+    SDFHx1_ASAP7_75t_R second2 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link2), .QN(scan_out[2]));
+    SDFHx1_ASAP7_75t_R first3 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(link3));
+    SDFHx1_ASAP7_75t_R second3 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link3), .QN(scan_out[3]));
+    SDFHx1_ASAP7_75t_R first4 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(link4));
+    SDFHx1_ASAP7_75t_R second4 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link4), .QN(scan_out[4]));
+    SDFHx1_ASAP7_75t_R first5 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[5]), .QN(link5));
+    SDFHx1_ASAP7_75t_R second5 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link5), .QN(scan_out[5]));
+    SDFHx1_ASAP7_75t_R first6 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[6]), .QN(link6));
+    SDFHx1_ASAP7_75t_R second6 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link6), .QN(scan_out[6]));
+    SDFHx1_ASAP7_75t_R first7 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(link7));
+    SDFHx1_ASAP7_75t_R second7 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(scan_out[7]));
+    SDFHx1_ASAP7_75t_R first8 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[8]), .QN(link8));
+    SDFHx1_ASAP7_75t_R second8 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link8), .QN(scan_out[8]));
+    SDFHx1_ASAP7_75t_R first9 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[9]), .QN(link9));
+    SDFHx1_ASAP7_75t_R second9 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link9), .QN(scan_out[9]));
+    SDFHx1_ASAP7_75t_R first10 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[10]), .QN(link10));
+    SDFHx1_ASAP7_75t_R second10 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link10), .QN(scan_out[10]));
+    SDFHx1_ASAP7_75t_R first11 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[11]), .QN(link11));
+    SDFHx1_ASAP7_75t_R second11 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link11), .QN(scan_out[11]));
+    SDFHx1_ASAP7_75t_R first12 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[12]), .QN(link12));
+    SDFHx1_ASAP7_75t_R second12 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link12), .QN(scan_out[12]));
+    SDFHx1_ASAP7_75t_R first13 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[13]), .QN(link13));
+    SDFHx1_ASAP7_75t_R second13 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link13), .QN(scan_out[13]));
+    SDFHx1_ASAP7_75t_R first14 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[14]), .QN(link14));
+    SDFHx1_ASAP7_75t_R second14 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link14), .QN(scan_out[14]));
+    SDFHx1_ASAP7_75t_R first15 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[15]), .QN(link15));
+    SDFHx1_ASAP7_75t_R second15 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link15), .QN(scan_out[15]));
+    SDFHx1_ASAP7_75t_R first16 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[16]), .QN(link16));
+    SDFHx1_ASAP7_75t_R second16 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link16), .QN(scan_out[16]));
+    SDFHx1_ASAP7_75t_R first17 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[17]), .QN(link17));
+    SDFHx1_ASAP7_75t_R second17 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link17), .QN(scan_out[17]));
+    SDFHx1_ASAP7_75t_R first18 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[18]), .QN(link18));
+    SDFHx1_ASAP7_75t_R second18 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link18), .QN(scan_out[18]));
+    SDFHx1_ASAP7_75t_R first19 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[19]), .QN(link19));
+    SDFHx1_ASAP7_75t_R second19 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(link19), .QN(scan_out[19]));
+
+endmodule
