@@ -25,23 +25,20 @@ if {![dict exists $tags $corner]} {
 }
 set tag [dict get $tags $corner]
 set libraries {}
-foreach vt {L R SL} {
-  foreach library [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*] {
-    if {![string match *FAKE* $library]} {
-      lappend libraries $library
-    }
+foreach vt {LVT RVT SLVT} {
+  foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$stamp.lib.gz
   }
+  lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
-if {[llength $libraries] != 15} {
-  puts "CHECK ERROR: found [llength $libraries] ASAP7 Liberty files for $tag under $platform"
-  exit 2
-}
+
 # The macro has a typical view only, and the SDC derates it twice as hard.
 lappend libraries $platform/lib/NLDM/fakeram_256x64.lib
 if {[info commands suppress_message] ne ""} {
   source $platform/liberty_suppressions.tcl
 }
 foreach library $libraries {
+  need_file $library "Liberty file"
   read_liberty $library
 }
 puts "load: $corner corner, [llength $libraries] Liberty files"

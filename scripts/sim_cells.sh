@@ -7,7 +7,9 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p "$(dirname "$out")"
 
 # Read the functions of every cell at one corner
-libraries=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_*.lib*)
+libraries=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_211120.lib.gz \
+    "$platform"/lib/NLDM/asap7sc7p5t_INVBUF_{LVT,RVT,SLVT}_SS_nldm_220122.lib.gz \
+    "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_nldm_220123.lib) || exit 2
 commands=""
 for library in $libraries; do
     commands="$commands read_liberty -ignore_miss_func $library;"
