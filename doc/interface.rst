@@ -141,7 +141,8 @@ A layer runs as follows.
 2. Write CTRL with START set. The write response is returned once the core
    has taken the command. BUSY then reads 1, or a refusal bit is set.
 3. Send exactly K / 8 activation beats. ``act_ready`` is high only in this
-   phase.
+   phase, and falls in the cycle after the last activation beat, when
+   ``w_ready`` may rise.
 4. Send exactly R / 8 x 2S weight beats. ``w_ready`` is high only in this
    phase, and only while every weight FIFO of every partition has room.
 5. Accept R / 8 result beats, one for each pass, in pass order.
@@ -198,11 +199,18 @@ bit   name          set when
 ===== ============= ==========================================================
 
 Bits 1 to 7 are sticky and are cleared by writing 1. BIST_FAIL is also
-cleared when a BIST pass starts. ``irq`` is high while any STATUS bit from 1
+cleared when a BIST pass starts, and is set together with BIST_DONE at the end
+of a pass. IRQ_ENABLE bit 0 reads 0. BIST_RESULT of a macro that passed reads
+exactly 0. CORE_RESET is also set when the AXI4-Lite domain leaves reset while
+the core reset is still in effect, as after power-up with both resets
+released together. ``irq`` is high while any STATUS bit from 1
 to 7 is set together with its IRQ_ENABLE bit.
 
-Reads of unmapped addresses return 0 with SLVERR, and writes to them, or to
-read-only registers, are ignored and answered with SLVERR.
+Addresses are decoded on all 12 bits, so an address that is not a multiple
+of 4 is unmapped. Reads of unmapped addresses return 0 with SLVERR, and writes
+to them, or to read-only registers, are ignored and answered with SLVERR. A
+read of CTRL returns 0 with OKAY, and a write to CTRL with ``s_axi_wstrb[0]``
+low, or with neither command bit set, does nothing and is answered with OKAY.
 
 The slave takes one write and one read at a time. It accepts a write address
 and its data in either order, and takes no new write until the previous write
@@ -218,6 +226,7 @@ case                                             outcome
 START while BUSY                                 refused, START_BUSY set, the running operation goes on
 BIST_START while BUSY                            refused, BIST_BUSY set, the running operation goes on
 START with K or R out of range                   refused, START_RANGE set, nothing starts
+START with K or R out of range while BUSY        refused, START_BUSY set alone
 START and BIST_START in one write                START is taken first, and BIST_START then sees its BUSY
 write to K or R during a layer                   stored, used by the next START
 read of BIST_RESULT during a pass                returns the pass so far; valid once BIST_DONE is set
@@ -248,6 +257,10 @@ and the result buffers, restores every credit and clears BUSY and the BIST
 results. The contents of the activation banks are undefined afterwards. The
 AXI4-Lite registers keep their values, CORE_RESET is set, and the slave takes
 no new access until the core reset has ended.
+
+The AXI4-Lite ready outputs fall within 4 ``clk`` cycles of the core reset
+taking effect. ``irq`` rises within 8 ``clk`` cycles of the event that sets
+its STATUS bit.
 
 An AXI4-Lite reset alone returns every register to 0 and lowers ``irq``. A
 running layer or BIST pass goes on, and BUSY shows its state once the reset
