@@ -36,6 +36,7 @@ foreach clock [all_clocks] {
   set early ""
   set late ""
   set count 0
+  set dark 0
   foreach pin $sinks {
     set clocks {}
     foreach arriving [get_property $pin clocks] {
@@ -47,6 +48,7 @@ foreach clock [all_clocks] {
     set low [get_property $pin arrival_min_rise]
     set high [get_property $pin arrival_max_rise]
     if {$low eq "" || $high eq "" || abs($high) > 1e20} {
+      incr dark
       continue
     }
     set early [expr {$early eq "" ? $low : min($early, $low)}]
@@ -56,6 +58,11 @@ foreach clock [all_clocks] {
   if {$count == 0} {
     puts "CHECK ERROR: clock $name reaches no register or macro"
     exit 2
+  }
+
+  # OpenSTA passes no edge through a clock gate whose enable is held at 1
+  if {$dark > 0} {
+    puts "note: $dark sinks of $name have no arrival in $mode mode and are left out"
   }
 
   # Take the skew of this clock, less the uncertainty that the report adds
@@ -79,17 +86,6 @@ foreach clock [all_clocks] {
     puts [format "MISS: %s latency %.1f ps over %s ps" $name $late $latency_limit]
     incr misses
   }
-}
-
-# Count the registers that no clock reaches in this mode
-set dark 0
-foreach pin [all_registers -clock_pins] {
-  if {[llength [get_property $pin clocks]] == 0} {
-    incr dark
-  }
-}
-if {$dark > 0} {
-  puts "note: $dark register clock pins see no clock in $mode mode and are left out"
 }
 
 # Gather the clock-path slew limits from this mode's SDC and what it sources
