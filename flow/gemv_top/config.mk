@@ -22,6 +22,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/gemv_top_func.sdc
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/gemv_top_func.sdc
 export GEMV_TEST_PINS_FREE = 1
 export CORNER = WC
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/lib/rc.tcl
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -47,6 +48,9 @@ export PLACE_DENSITY = 0.55
 # Place without the timing-driven mode for now.
 # Its rebuffering stops with RSZ-2008 on the port buffer that drives the partitions' scan_en pins, which load 1.6 pF each in a view from the placed partition.
 export GPL_TIMING_DRIVEN = 0
+
+# Let the legalizer reach 70 um, because a repair buffer that lands over the middle of a partition is 62 um from the nearest row
+export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
 export TNS_END_PERCENT = 100
 
 # Routing: M8 and M9 carry only the grid

@@ -7,6 +7,7 @@ set expect(utilization) {0.66 0.82}
 set expect(halo) 2.0
 
 set expect(max_routing_layer) M7
+set expect(supply_layer) M9
 set expect(pin_layers) {M4 M5 M6 M7}
 
 # Partitions in two rows about the spine
@@ -37,5 +38,9 @@ set expect(pin_edges) {
   test_mode east
 }
 
-set expect(scan_chains) 16
+# Chains 0 to 79 pass through to the partitions and 80 to 95 are the top's own
+set expect(scan_chains) 96
 set expect(scan_max) 300
+
+# The top's chains end on the east edge, so their height above the south edge is not bounded
+set expect(scan_end_depth) 1.0

@@ -31,18 +31,16 @@ proc top_outline {lef} {
   set column 29.376
   set spine 35.64
 
-  set pitch_x [snap $part_w $grid_x]
-  set pitch_y [snap $part_h $grid_y]
-
+  # Snap the second column and the north row to the grid, and keep the routing channel exact
   set west_x $edge_x
-  set east_x [expr {$west_x + $pitch_x + $middle}]
+  set east_x [expr {$west_x + [snap [expr {$part_w + $middle}] $grid_x]}]
   set south_y $edge_y
-  set spine_lo [expr {$south_y + $pitch_y}]
-  set spine_hi [expr {$spine_lo + $spine}]
-  set north_y $spine_hi
-  set notch_x [expr {$east_x + $pitch_x + $channel}]
+  set spine_lo [expr {$south_y + $part_h}]
+  set north_y [snap [expr {$spine_lo + $spine}] $grid_y]
+  set spine_hi $north_y
+  set notch_x [expr {$east_x + $part_w + $channel}]
   set die_w [expr {$notch_x + $column}]
-  set die_h [expr {$north_y + $pitch_y + $edge_y}]
+  set die_h [expr {$north_y + $part_h + $edge_y}]
 
   dict set out part_w $part_w
   dict set out part_h $part_h

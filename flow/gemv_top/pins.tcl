@@ -76,22 +76,23 @@ spread $notch_south {M5 M7} south $spine_hi [expr {$notch_x + 1}] [expr {$die_w 
 set results [concat res_valid res_ready [bits res_data 255]]
 spread $results {M5 M7} north 0 [expr {$column_x + 1}] [expr {$die_w - 1}]
 
-# Clocks, resets and test controls on the east edge beside the spine
+# Clocks, resets and test controls on the east edge, in the middle of the spine
+set middle [expr {($spine_lo + $spine_hi) / 2}]
 set controls {clk aclk rst_n aresetn scan_clk test_mode scan_en}
-spread $controls {M4} west $die_w [expr {$spine_lo + 4}] [expr {$spine_hi - 4}]
+spread $controls {M4} west $die_w [expr {$middle - 3}] [expr {$middle + 3}]
 
-# AXI4-Lite and the interrupt below them
+# Scan chain ends beside them, so that the partitions' chains run along the spine and not over a partition
+spread [bits scan_in 95] {M4 M6} west $die_w [expr {$middle + 4}] [expr {$spine_hi - 1}]
+spread [bits scan_out 95] {M4 M6} west $die_w [expr {$spine_lo + 1}] [expr {$middle - 4}]
+
+# AXI4-Lite and the interrupt on the east column below the spine
 set axi [concat \
   [bits s_axi_awaddr 11] s_axi_awvalid s_axi_awready \
   [bits s_axi_wdata 31] [bits s_axi_wstrb 3] s_axi_wvalid s_axi_wready \
   [bits s_axi_bresp 1] s_axi_bvalid s_axi_bready \
   [bits s_axi_araddr 11] s_axi_arvalid s_axi_arready \
   [bits s_axi_rdata 31] [bits s_axi_rresp 1] s_axi_rvalid s_axi_rready irq]
-spread $axi {M4 M6} west $die_w [expr {$spine_lo - 60}] [expr {$spine_lo - 2}]
-
-# Scan chain ends at the south end of the east edge
-set scan [concat [bits scan_in 95] [bits scan_out 95]]
-spread $scan {M4 M6} west $die_w 2 [expr {$spine_lo - 62}]
+spread $axi {M4 M6} west $die_w [expr {$spine_lo - 30}] [expr {$spine_lo - 2}]
 
 # Fail on any port left without a place
 set loose {}
