@@ -25,11 +25,7 @@ set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
 # Drivers and loads
-# Every input is launched by a spine register of the top that sits beside the
-# pin, and every output is captured by one, so the ports see that register
-# and a few microns of wire. Views for the top are written without drivers.
-if {![info exists ::env(TIMING_VIEW)]} {
-    set_driving_cell -lib_cell SDFHx2_ASAP7_75t_L -pin QN [concat $data_inputs $test_inputs]
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-}
+# The top's spine registers sit beside the pins and reach them through a
+# buffer.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat [get_ports clk] $data_inputs $test_inputs]
 set_load 2 [concat $data_outputs $test_outputs]

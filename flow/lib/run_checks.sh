@@ -7,7 +7,7 @@ shift 2
 status=0
 
 for mode in func shift mbist; do
-  sdc=$PWD/constraints/${block}_${mode}.sdc
+  sdc=${CHECK_SDC_DIR:-$PWD/constraints}/${block}_${mode}.sdc
   log=$PWD/build/$block/checks_$mode.log
   echo "[$block checks] $mode mode on $(basename "$database")"
   FLOW_DB=$database CHECK_SDC=$sdc CHECK_MODE=$mode "$@" run RUN_SCRIPT=$PWD/flow/lib/checks.tcl \
