@@ -71,7 +71,11 @@ def main():
     stamp_path = os.path.join(stamps, f"{args.stage}.sha256")
     list_path = os.path.join(stamps, f"{args.stage}.sources")
 
-    # Hash only the sources that the last run used, when it left a list
+    # Hash only the sources that the last run used, when it left a list.
+    # Paths are kept relative to the project, so that a clone elsewhere that
+    # shares build/ finds the same stamps.
+    args.sources = [os.path.relpath(path) for path in args.sources]
+    args.inputs = [os.path.relpath(path) for path in args.inputs]
     sources = sorted(args.sources)
     if os.path.exists(list_path):
         with open(list_path) as handle:
