@@ -11,8 +11,18 @@ if {[llength $partitions] != 4} {
 }
 puts "== flat timing of $top, $mode mode, $corner corner"
 
-# Check that every loaded net has parasitics
-report_parasitic_annotation
+# Refuse parasitics that miss much of the netlist, as a SPEF of another layout would
+with_output_to_variable text [list report_parasitic_annotation]
+puts $text
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  puts "CHECK ERROR: no annotation count in the report"
+  exit 2
+}
+set nets [llength [get_nets -hierarchical *]]
+if {$unannotated > 0.02 * $nets} {
+  puts "CHECK ERROR: $unannotated of $nets nets have no parasitics"
+  exit 2
+}
 
 # Read the slack of both checks
 set misses 0

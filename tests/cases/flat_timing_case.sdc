@@ -1,5 +1,5 @@
 # Clock of the flat stand-in
 
 create_clock -name clk -period 400 [get_ports clk]
-set_input_delay 0 -clock clk [get_ports data]
+set_input_delay 50 -clock clk [get_ports data]
 set_output_delay 0 -clock clk [get_ports result*]

@@ -5,7 +5,7 @@ module gemv_part (clk, data, result);
     input data;
     output result;
 
-    wire [30:0] chain;
+    wire [29:0] chain;
 
     DFFHQNx1_ASAP7_75t_R launch (.CLK(clk), .D(data), .QN(chain[0]));
     BUFx2_ASAP7_75t_R delay0 (.A(chain[0]), .Y(chain[1]));
@@ -37,7 +37,6 @@ module gemv_part (clk, data, result);
     BUFx2_ASAP7_75t_R delay26 (.A(chain[26]), .Y(chain[27]));
     BUFx2_ASAP7_75t_R delay27 (.A(chain[27]), .Y(chain[28]));
     BUFx2_ASAP7_75t_R delay28 (.A(chain[28]), .Y(chain[29]));
-    BUFx2_ASAP7_75t_R delay29 (.A(chain[29]), .Y(chain[30]));
-    assign result = chain[30];
+    BUFx2_ASAP7_75t_R delay29 (.A(chain[29]), .Y(result));
 
 endmodule
