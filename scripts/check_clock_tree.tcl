@@ -21,8 +21,9 @@ foreach check {setup hold} {
   foreach line [split $text \n] {
     if {[regexp {^Clock (\S+)$} $line -> name]} {
       set uncertainty 0.0
-    } elseif {[regexp {^\s*(-?[0-9.]+) clock uncertainty$} $line -> uncertainty]} {
-    } elseif {[regexp {^\s*(-?[0-9.]+) (setup|hold) skew$} $line -> total]} {
+    }
+    regexp {^\s*(-?[0-9.]+) clock uncertainty$} $line -> uncertainty
+    if {[regexp {^\s*(-?[0-9.]+) (setup|hold) skew$} $line -> total]} {
       dict set reported $name $check [expr {$total - $uncertainty}]
     }
   }
