@@ -21,7 +21,6 @@ puts "== scan chains of $level ([file tail $database]), at most $limit flops a c
 # Follow a net through buffers and inverters to the next chain element
 proc next_elements {net} {
   set found {}
-  set inversions 0
   set nets [list [list $net 0]]
   while {[llength $nets] > 0} {
     set nets [lassign $nets entry]
@@ -43,8 +42,8 @@ proc next_elements {net} {
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         lappend found [list block $iterm $parity]
       } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-        set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-        if {$output ne "" && [$output getNet] ne "NULL"} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend nets [list [$output getNet] [expr {$parity ^ [string match INV* $master]}]]
         }
       }
@@ -56,9 +55,13 @@ proc next_elements {net} {
 # Trace each chain from its scan_in port
 set chains [dict create]
 set on_chain [dict create]
-set bterms [lsort -dictionary [lmap bterm [$block getBTerms] {
-  expr {[regexp {^scan_in\[\d+\]$} [$bterm getName]] ? [$bterm getName] : [continue]}
-}]]
+set bterms {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+    lappend bterms [$bterm getName]
+  }
+}
+set bterms [lsort -dictionary $bterms]
 if {[llength $bterms] == 0} {
   puts "CHECK ERROR: $level has no scan_in port"
   exit 2
