@@ -37,6 +37,10 @@ export FOOTPRINT_TCL = $(GEMV_TOP_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(GEMV_TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(GEMV_TOP_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
+
+# Cut the rows 2.7 um beside a partition, so that no sliver of rows with its taps is left in the channel between the pairs
+export MACRO_ROWS_HALO_X = 2.7
+export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(GEMV_TOP_DIR)/pdn.tcl
 
 # Scan: every flop but the reset synchronizers
