@@ -49,5 +49,9 @@ export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
 export SCAN_MAP = $(PROJECT_ROOT)/build/gemv_part/gemv_part_scan_map.txt
 
 # Clock tree and routing
+# The same file detaches the banks before the tree and repairs after it.
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
