@@ -3,10 +3,12 @@ Musala-GEMV interface
 
 Musala-GEMV computes y = W x for INT8 weights pruned 2:4 along the input
 dimension. You load the activation vector over a 64-bit stream, then send the
-pruned weights over a 640-bit stream, and the engine returns eight INT32 rows
+pruned weights over a 480-bit stream, and the engine returns eight INT32 rows
 per result beat. Software controls it over AXI4-Lite. This page gives what is
 seen at the ports and registers of the top level, ``gemv_top``, and of the
-hardened partition, ``gemv_part``, for ``LANE_GROUPS`` = 4.
+hardened partition, ``gemv_part``, for ``LANE_GROUPS`` = 3, the value chosen
+after trial synthesis (G below). Every width that depends on G is given for
+G = 3, with its formula.
 
 Data formats
 ------------
@@ -36,16 +38,17 @@ positions may be equal.
 
 Rows are computed eight at a time. Pass q computes rows 8q to 8q+7, and a
 layer has R / 8 passes. Partition p (0 to 3) computes rows 8q+2p and 8q+2p+1,
-and lane r (0 or 1) of each of its groups takes row 8q+2p+r. Group g (0 to 3)
+and lane r (0 or 1) of each of its groups takes row 8q+2p+r. Group g (0 to G-1)
 takes the contiguous activation words g S to (g+1) S - 1, where
-S = ceil(W / 4), and so the blocks 2gS to 2(g+1)S - 1 of its row. A pass is
+S = ceil(W / G), and so the blocks 2gS to 2(g+1)S - 1 of its row. A pass is
 2S weight beats.
 
-Beat t (0 to 2S-1) of pass q carries, in lane slot L = 8p + 2g + r, block
+Beat t (0 to 2S-1) of pass q carries, in lane slot L = 2Gp + 2g + r, block
 2gS + t of the row of that lane, in ``w_data[20L+19:20L]``. A slot whose block
 index is K/4 or more carries zero padding, which the lane neither reads nor
-adds. For example, at K = 40 the row has ten blocks and S = 2, so group 2
-carries blocks 8 and 9 and two padding slots, and group 3 carries padding only.
+adds. For example, at K = 40 the row has ten blocks (W = 5) and S = 2, so
+group 1 carries blocks 4 to 7 and group 2 carries blocks 8 and 9 followed by
+two padding slots. At K = 8 (W = 1, S = 1) groups 1 and 2 carry padding only.
 
 The result beat of pass q carries row 8q+i in ``res_data[32i+31:32i]``.
 
@@ -61,7 +64,7 @@ port               dir   width   function
 ``aresetn``        in    1       AXI4-Lite reset, active low, synchronized inside
 ``w_valid``        in    1       weight beat valid
 ``w_ready``        out   1       weight beat accepted when both are high
-``w_data``         in    640     32 weight blocks, slot L in bits 20L+19:20L
+``w_data``         in    480     8G = 24 weight blocks, slot L in bits 20L+19:20L
 ``act_valid``      in    1       activation beat valid
 ``act_ready``      out   1       activation beat accepted when both are high
 ``act_data``       in    64      one activation word
@@ -286,14 +289,14 @@ port              dir   width   function
 ``scan_in``       in    20      scan chain inputs
 ``scan_out``      out   20      scan chain outputs
 ``wt_valid``      in    1       weight beat for this partition
-``wt_data``       in    160     lane slot 2g + r in bits 20(2g+r)+19:20(2g+r)
+``wt_data``       in    120     40G bits, lane slot 2g + r in bits 20(2g+r)+19:20(2g+r)
 ``wt_credit``     out   1       one FIFO entry freed by the last group
 ``act_valid``     in    1       activation word to write
 ``act_addr``      in    10      activation word index
 ``act_data``      in    64      activation word
 ``cfg_start``     in    1       one-cycle pulse at START
 ``cfg_words``     in    11      W = K / 8, stable from ``cfg_start`` on
-``cfg_span``      in    9       S = ceil(W / 4), stable from ``cfg_start`` on
+``cfg_span``      in    9       S = ceil(W / G), stable from ``cfg_start`` on
 ``psum_valid``    out   1       one result beat pushed, one cycle per beat
 ``psum_data``     out   64      row 2p in bits 31:0, row 2p+1 in bits 63:32
 ``psum_credit``   in    1       one result buffer entry freed at the top
@@ -302,6 +305,9 @@ port              dir   width   function
 ``bist_fail``     out   4       fail bit of each bank, valid with ``bist_done``
 ``bist_addr``     out   32      first failing address of bank b in 8b+7:8b
 ================= ===== ======= ===============================================
+
+Partition p receives ``w_data[40Gp+40G-1:40Gp]`` (bits 120p+119 to 120p) as
+``wt_data``, and its ``psum_data`` becomes ``res_data[64p+63:64p]``.
 
 ``wt_credit`` returns one credit for each weight FIFO entry that all groups
 have read. The top holds 16 credits for each partition, one for each FIFO
