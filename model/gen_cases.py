@@ -64,7 +64,7 @@ def compare(root, reference_root):
 def main():
     parser = argparse.ArgumentParser(description="write the Musala-GEMV test vectors")
     parser.add_argument("--out", default="tests/cases", help="folder of the case folders")
-    parser.add_argument("--lane-groups", type=int, default=4)
+    parser.add_argument("--lane-groups", type=int, default=3)
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with --out")
     args = parser.parse_args()

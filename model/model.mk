@@ -1,7 +1,7 @@
 # Reference model targets
 
 PYTHON ?= python3
-LANE_GROUPS_MODEL ?= 4
+LANE_GROUPS_MODEL ?= 3
 
 .PHONY: model model-compare
 
