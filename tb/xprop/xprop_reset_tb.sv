@@ -1,6 +1,7 @@
 // Reset X-propagation bench
 
 `timescale 1ps/1fs
+`include "gemv_defs.vh"
 
 module xprop_reset_tb;
 
@@ -48,7 +49,7 @@ module xprop_reset_tb;
         .aresetn       (aresetn),
         .w_valid       (1'b0),
         .w_ready       (w_ready),
-        .w_data        (640'd0),
+        .w_data        ({160 * `LANE_GROUPS{1'b0}}),
         .act_valid     (1'b0),
         .act_ready     (act_ready),
         .act_data      (64'd0),

@@ -1,5 +1,7 @@
 // Top stand-in whose w_ready register has no reset
 
+`include "gemv_defs.vh"
+
 module gemv_top (
     input  wire         clk,
     input  wire         rst_n,
@@ -7,7 +9,7 @@ module gemv_top (
     input  wire         aresetn,
     input  wire         w_valid,
     output wire         w_ready,
-    input  wire [639:0] w_data,
+    input  wire [160*`LANE_GROUPS-1:0] w_data,
     input  wire         act_valid,
     output wire         act_ready,
     input  wire [63:0]  act_data,
