@@ -252,6 +252,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Loads of a net, seen through buffers
+# A hardened block's scan_in[k] counts as a load and leads on to its own
+# scan_out[k]
 proc scan_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -260,8 +262,11 @@ proc scan_loads {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend found $inst
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list $inst [$inst findITerm QN]]
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+      lappend found [list $inst [$inst findITerm "scan_out\[$index\]"]]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -299,13 +304,12 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-set depth_limit [expr {[$core yMin] + $expect(scan_end_depth) * [$core dy]}]
 set traced 0
 set chains 0
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
-  incr chains
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set members {}
+  set blocks {}
   set broken ""
   while {$net ne "NULL" && ![reaches_port $net "scan_out\[$chain\]"]} {
     set loads [scan_loads $net]
@@ -313,13 +317,17 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
       set broken "[llength $loads] scan inputs on net [$net getName]"
       break
     }
-    set flop [lindex $loads 0]
-    lappend members $flop
-    if {[llength $members] > $scan_flops} {
+    lassign [lindex $loads 0] inst output
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getName]
+    } else {
+      lappend members $inst
+    }
+    if {[llength $members] + [llength $blocks] > $scan_flops + [llength $macros]} {
       set broken "loop"
       break
     }
-    set net [[$flop findITerm QN] getNet]
+    set net [$output getNet]
   }
   if {$net eq "NULL"} {
     set broken "open output"
@@ -328,14 +336,25 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     verdict 0 "chain $chain broken after [llength $members] flops: $broken"
     continue
   }
+
+  # A chain of a hardened block is judged by that block's own check
+  if {[llength $members] == 0 && [llength $blocks] > 0} {
+    puts "ok: chain $chain runs through $blocks"
+    continue
+  }
+  incr chains
   incr traced [llength $members]
   set first_y [[[lindex $members 0] getBBox] yMin]
   set last_y [[[lindex $members end] getBBox] yMin]
-  verdict [expr {[llength $members] > 0 && [llength $members] <= $expect(scan_max) &&
-                $first_y <= $depth_limit && $last_y <= $depth_limit}] \
+  set near_edge 1
+  if {[info exists expect(scan_end_depth)]} {
+    set depth_limit [expr {[$core yMin] + $expect(scan_end_depth) * [$core dy]}]
+    set near_edge [expr {$first_y <= $depth_limit && $last_y <= $depth_limit}]
+  }
+  verdict [expr {[llength $members] > 0 && [llength $members] <= $expect(scan_max) && $near_edge}] \
     "chain $chain: [llength $members] flops, ends at [microns $first_y] and [microns $last_y] um"
 }
-verdict [expr {$chains == $expect(scan_chains)}] "$chains scan chains, expected $expect(scan_chains)"
+verdict [expr {$chains == $expect(scan_chains)}] "$chains scan chains of own flops, expected $expect(scan_chains)"
 verdict [expr {$traced == $scan_flops}] "$traced of $scan_flops scan flops on a chain"
 
 if {$misses} {

@@ -39,13 +39,16 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export SCAN_CHAINS = 20
-export SCAN_CHAIN_MAX = 300
 
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
+
+# Scan chains, stitched after global placement
+export SCAN_CHAINS = 20
+export SCAN_CHAIN_MAX = 300
+export SCAN_EDGE = south
 export SCAN_MAP = $(PROJECT_ROOT)/build/gemv_part/gemv_part_scan_map.txt
 
 # Clock tree and routing

@@ -5,14 +5,26 @@ set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set limit $::env(SCAN_CHAIN_MAX)
 
-# Collect the scan flops with their placed centres
+# A level whose lower chain ports belong to hardened blocks starts further up
+set first [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+
+# Collect the scan flops, each with its position along the edge of the
+# scan pins and its depth away from that edge
+set edge [expr {[info exists ::env(SCAN_EDGE)] ? $::env(SCAN_EDGE) : "south"}]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  switch $edge {
+    south {lappend flops [list $inst $x $y]}
+    north {lappend flops [list $inst $x [expr {-$y}]]}
+    west {lappend flops [list $inst $y $x]}
+    east {lappend flops [list $inst $y [expr {-$x}]]}
+  }
 }
 set count [llength $flops]
 set length [expr {($count + $chains - 1) / $chains}]
@@ -21,10 +33,10 @@ if {$length > $limit} {
 }
 utl::info FLW 931 "scan: $count flops in $chains chains of at most $length"
 
-# Cut the core into one vertical strip per chain, west to east, so that
-# chain c lies nearest its pins. Each chain climbs the west half of its
-# strip and comes back down the east half, so that both of its ends lie
-# near the spine edge.
+# Cut the core into one strip per chain across the edge of the scan pins,
+# in the order of the pins, so that chain c lies nearest its pins. Each chain
+# runs away from the edge in one half of its strip and comes back in the
+# other, so that both of its ends lie near the edge.
 set flops [lsort -integer -index 1 $flops]
 set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -90,10 +102,11 @@ puts $map "# chain, position, flop; every SDFH inverts, QN = !SI while shifting"
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $order $chain]
-  set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+  set port [expr {$first + $chain}]
+  set in_bterm [$block findBTerm "scan_in\[$port\]"]
   set previous [$in_bterm getNet]
   if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_in\[$port\]"]
     $in_bterm connect $previous
   }
   set position 0
@@ -103,11 +116,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_in_pin disconnect
     $scan_in_pin connect $previous
     set previous [flop_output_net $block $inst]
-    puts $map "$chain $position [$inst getName]"
+    puts $map "$port $position [$inst getName]"
     incr position
   }
-  release_port_net $block "scan_out\[$chain\]"
-  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  release_port_net $block "scan_out\[$port\]"
+  [$block findBTerm "scan_out\[$port\]"] connect $previous
   lappend lengths [llength $members]
 }
 close $map
@@ -120,10 +133,11 @@ puts $summary "Scan chains of $::env(DESIGN_NAME)\n[string repeat = [string leng
 puts $summary "Every chain starts and ends on the spine edge. Each SDFH flop inverts the"
 puts $summary "shifted data, so a chain of odd length inverts it.\n"
 puts $summary $rule
-puts $summary [format "%-5s %-15s %-16s %-6s" chain "input" "output" flops]
+puts $summary [format "%-5s %-15s %-16s %6s" chain "input" "output" flops]
 puts $summary $rule
 for {set chain 0} {$chain < $chains} {incr chain} {
-  puts $summary [format "%-5d %-15s %-16s %6d" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" [lindex $lengths $chain]]
+  set port [expr {$first + $chain}]
+  puts $summary [format "%-5d %-15s %-16s %6d" $port "scan_in\[$port\]" "scan_out\[$port\]" [lindex $lengths $chain]]
 }
 puts $summary $rule
 puts $summary [format "%-38s %6d" total $count]
