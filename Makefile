@@ -8,6 +8,7 @@ $(eval $(call flow_block,gemv_part))
 
 -include flow/gemv_top/top.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 # CI: the partition through global placement, then its checks
 .PHONY: ci-flow
