@@ -37,25 +37,25 @@ export FOOTPRINT_TCL = $(GEMV_TOP_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(GEMV_TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(GEMV_TOP_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
+export PDN_TCL = $(GEMV_TOP_DIR)/pdn.tcl
 
 # Cut the rows 2.7 um beside a partition, so that no sliver of rows with its taps is left in the channel between the pairs
 export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 2
-export PDN_TCL = $(GEMV_TOP_DIR)/pdn.tcl
 
 # Scan: every flop but the reset synchronizers
 export SCAN_EXCLUDE = *rst_sync*stage* *reset_sync*stage*
 
 # Placement
 export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
 
 # Place without the timing-driven mode for now.
-# Its rebuffering stops with RSZ-2008 on the port buffer that drives the partitions' scan_en pins, which load 1.6 pF each in a view from the placed partition.
+# Its rebuffering stops with RSZ-2008 on the port buffer that drives the partitions' scan_en pins, which load over 1 pF each in a view from the placed partition.
 export GPL_TIMING_DRIVEN = 0
 
 # Let the legalizer reach 70 um, because a repair buffer that lands over the middle of a partition is 62 um from the nearest row
 export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
-export TNS_END_PERCENT = 100
 
 # Routing: M8 and M9 carry only the grid
 export MIN_ROUTING_LAYER = M2

@@ -2,7 +2,7 @@
 
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
-set platform /opt/orfs/flow/platforms/asap7
+set platform $::env(PLATFORM_DIR)
 
 # Load one corner only, because a second corner's clock-to-output would leak into this view
 set tags [dict create slow SS typical TT fast FF]
@@ -15,15 +15,22 @@ foreach vt {L R SL} {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(PART_DB)
 
+# Propagate the partition's own tree where its database has one, so that its latency goes into the arcs
+set ::clock_tree_built [string match *4_cts* [file tail $::env(PART_DB)]]
+
 # Read the partition SDC without its port drivers.
-# write_timing_model would count the clock driver into every arc and flatter hold at the top.
+# write_timing_model would count the clock driver into every arc, which makes hold look better at the top than it is.
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 source $::env(PART_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
-source $platform/setRC.tcl
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+source $::env(PROJECT_ROOT)/flow/lib/rc.tcl
 estimate_parasitics -placement
 
 # Write the views
