@@ -12,13 +12,13 @@
   "bench": {
     "top": "gemv_top_tb",
     "files": ["tb/fakeram_256x64.sv", "tb/gemv_top_tb.sv"],
-    "inc": [],
+    "inc": ["rtl"],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 5,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=stall_k32 +seed=2",
+      "+test=stall_k24 +seed=2",
       "+test=stall_k512 +seed=3",
       "+test=refusals +seed=4",
       "+test=sizes +seed=5",

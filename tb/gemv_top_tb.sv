@@ -1,6 +1,14 @@
 // Musala-GEMV top-level testbench
 
+`include "gemv_defs.vh"
+
 module gemv_top_tb;
+
+    // Sizes that follow LANE_GROUPS
+    localparam integer GROUPS    = `LANE_GROUPS;
+    localparam integer SLOTS     = 8 * GROUPS;
+    localparam integer BEAT_BITS = 20 * SLOTS;
+    localparam real    GOAL_MACS = 13.5 * GROUPS;
 
     // Register map
     localparam [11:0] CTRL        = 12'h000;
@@ -21,7 +29,7 @@ module gemv_top_tb;
     localparam [31:0] CORE_RESET  = 32'h80;
     localparam [31:0] STICKY      = 32'hFE;
 
-    localparam [31:0] CONFIG_VALUE = 32'h0000_1004;
+    localparam [31:0] CONFIG_VALUE = (32'd16 << 8) | GROUPS;
 
     localparam [1:0] OKAY   = 2'b00;
     localparam [1:0] SLVERR = 2'b10;
@@ -52,7 +60,7 @@ module gemv_top_tb;
     // Design inputs and outputs
     logic         w_valid = 1'b0;
     logic         w_ready;
-    logic [639:0] w_data = '0;
+    logic [BEAT_BITS-1:0] w_data = '0;
     logic         act_valid = 1'b0;
     logic         act_ready;
     logic [63:0]  act_data = '0;
@@ -203,9 +211,14 @@ module gemv_top_tb;
     integer      bready_delay = 0;
     integer      rready_delay = 0;
 
-    // Stop the run at the first failure
+    // Stop the run at the first failure. The simulator ends the run only
+    // when the calling process waits, so later failures are not printed.
+    logic failed = 1'b0;
+
     task automatic fail(input string message);
-        $display("BENCH FAIL: %s (cycle %0d, %s)", message, cycle, test_name);
+        if (!failed)
+            $display("BENCH FAIL: %s (cycle %0d, %s)", message, cycle, test_name);
+        failed = 1'b1;
         $finish;
     endtask
 
@@ -228,22 +241,29 @@ module gemv_top_tb;
         return stall_state;
     endfunction
 
+    // Lane slot L = 2Gp + 2g + r carries block 2gS + t of row 8q + 2p + r
+    function automatic integer slot_row(input integer pass, input integer slot);
+        return 8 * pass + 2 * (slot / (2 * GROUPS)) + slot % 2;
+    endfunction
+
+    function automatic integer slot_block(input integer t, input integer slot);
+        return 2 * ((slot / 2) % GROUPS) * lay_span + t;
+    endfunction
+
     // Assemble one weight beat from the block store
-    function automatic logic [639:0] weight_beat(input integer index);
-        logic [639:0] beat;
+    function automatic logic [BEAT_BITS-1:0] weight_beat(input integer index);
+        logic [BEAT_BITS-1:0] beat;
         integer pass;
         integer t;
         integer slot;
-        integer row;
         integer block;
         beat = '0;
         pass = index / lay_pass_beats;
         t = index % lay_pass_beats;
-        for (slot = 0; slot < 32; slot = slot + 1) begin
-            row = 8 * pass + 2 * (slot / 8) + (slot % 2);
-            block = 2 * ((slot / 2) % 4) * lay_span + t;
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+            block = slot_block(t, slot);
             if (block < lay_blocks)
-                beat[20 * slot +: 20] = wt_mem[row * lay_blocks + block];
+                beat[20 * slot +: 20] = wt_mem[slot_row(pass, slot) * lay_blocks + block];
         end
         return beat;
     endfunction
@@ -381,14 +401,14 @@ module gemv_top_tb;
         // Drive weight beats
         if (random_inputs) begin
             w_valid <= stall_random() % 2 == 1;
-            w_data <= {20{stall_random()}};
+            w_data <= {(BEAT_BITS / 32){stall_random()}};
         end else if (fresh) begin
             w_valid <= 1'b0;
         end else if (!(w_valid && !w_ready && feed_on)) begin
             pick = stall_random();
             if (feed_on && lay_on && (next_wt < lay_beats || extra_beats) && (pick % 100) >= wt_gap_pct) begin
                 w_valid <= 1'b1;
-                w_data <= (next_wt < lay_beats) ? weight_beat(next_wt) : {20{stall_random()}};
+                w_data <= (next_wt < lay_beats) ? weight_beat(next_wt) : {(BEAT_BITS / 32){stall_random()}};
             end else begin
                 w_valid <= 1'b0;
             end
@@ -743,17 +763,22 @@ module gemv_top_tb;
         end
     endtask
 
-    // Generate a layer of random 2:4 weights and its expected rows
-    task automatic prepare_layer(input integer k, input integer r);
-        integer i;
+    // Derive the stream sizes of a layer
+    task automatic set_shape(input integer k, input integer r);
         lay_k = k;
         lay_r = r;
         lay_words = k / 8;
         lay_blocks = k / 4;
-        lay_span = (lay_words + 3) / 4;
+        lay_span = (lay_words + GROUPS - 1) / GROUPS;
         lay_pass_beats = 2 * lay_span;
         lay_passes = r / 8;
         lay_beats = lay_passes * lay_pass_beats;
+    endtask
+
+    // Generate a layer of random 2:4 weights and its expected rows
+    task automatic prepare_layer(input integer k, input integer r);
+        integer i;
+        set_shape(k, r);
         if (r * lay_blocks > WEIGHT_BLOCKS)
             fail($sformatf("layer K=%0d R=%0d is too large for the bench", k, r));
         for (i = 0; i < lay_words; i = i + 1)
@@ -858,7 +883,7 @@ module gemv_top_tb;
     // Load a case written by the reference model and run it
     logic [31:0]  case_layer [0:1];
     logic [63:0]  case_act [0:1023];
-    logic [639:0] case_wt [0:4095];
+    logic [BEAT_BITS-1:0] case_wt [0:4095];
     logic [255:0] case_res [0:1023];
 
     task automatic run_case(input string name);
@@ -867,7 +892,6 @@ module gemv_top_tb;
         integer slot;
         integer pass;
         integer t;
-        integer row;
         integer block;
         folder = {"tests/cases/", name, "/"};
 
@@ -881,16 +905,9 @@ module gemv_top_tb;
             case_res[i] = '0;
         end
         $readmemh({folder, "layer.hex"}, case_layer);
-        lay_k = case_layer[0];
-        lay_r = case_layer[1];
+        set_shape(case_layer[0], case_layer[1]);
         if (lay_k < 8 || lay_k > 8192 || lay_k % 8 != 0 || lay_r < 8 || lay_r > 8192 || lay_r % 8 != 0)
             fail($sformatf("case %s has K=%0d R=%0d", name, lay_k, lay_r));
-        lay_words = lay_k / 8;
-        lay_blocks = lay_k / 4;
-        lay_span = (lay_words + 3) / 4;
-        lay_pass_beats = 2 * lay_span;
-        lay_passes = lay_r / 8;
-        lay_beats = lay_passes * lay_pass_beats;
         if (lay_beats > 4096)
             fail($sformatf("case %s has %0d weight beats, more than the bench holds", name, lay_beats));
         $readmemh({folder, "act.hex"}, case_act);
@@ -903,11 +920,10 @@ module gemv_top_tb;
         for (i = 0; i < lay_beats; i = i + 1) begin
             pass = i / lay_pass_beats;
             t = i % lay_pass_beats;
-            for (slot = 0; slot < 32; slot = slot + 1) begin
-                row = 8 * pass + 2 * (slot / 8) + (slot % 2);
-                block = 2 * ((slot / 2) % 4) * lay_span + t;
+            for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+                block = slot_block(t, slot);
                 if (block < lay_blocks)
-                    wt_mem[row * lay_blocks + block] = case_wt[i][20 * slot +: 20];
+                    wt_mem[slot_row(pass, slot) * lay_blocks + block] = case_wt[i][20 * slot +: 20];
                 else if (case_wt[i][20 * slot +: 20] != 20'h0)
                     fail($sformatf("case %s beat %0d slot %0d holds padding %h", name, i, slot, case_wt[i][20 * slot +: 20]));
             end
@@ -924,6 +940,32 @@ module gemv_top_tb;
         finish_layer(32'h0);
     endtask
 
+    // Groups that start a pass on the same bank are served one a cycle and
+    // then stay apart, so the last of them trails the first by this slip.
+    function automatic integer start_slip();
+        integer on_bank [0:3];
+        integer g;
+        integer b;
+        integer slip;
+        for (b = 0; b < 4; b = b + 1)
+            on_bank[b] = 0;
+        for (g = 0; g < GROUPS; g = g + 1)
+            if (g * lay_span < lay_words)
+                on_bank[(g * lay_span) % 4] = on_bank[(g * lay_span) % 4] + 1;
+        slip = 0;
+        for (b = 0; b < 4; b = b + 1)
+            if (on_bank[b] - 1 > slip)
+                slip = on_bank[b] - 1;
+        return slip;
+    endfunction
+
+    // Cycles of a layer with no stall: one beat a cycle on both streams, 4
+    // cycles into the FIFO, the start slip and 12 cycles from the last pop
+    // to the last result beat, counted from the first activation beat.
+    function automatic longint unstalled_cycles();
+        return lay_words + lay_beats + 4 + start_slip() + 12;
+    endfunction
+
     // Tests
     task automatic test_workload();
         real macs_per_cycle;
@@ -937,9 +979,9 @@ module gemv_top_tb;
         layer_cycles = last_res_cycle - first_act_cycle + 1;
         macs_per_cycle = 1048576.0 / layer_cycles;
         $display("FIGURE layer_cycles %0d", layer_cycles);
-        $display("%s: %0.2f MACs a cycle", test_name, macs_per_cycle);
-        if (macs_per_cycle < 54.0)
-            fail($sformatf("workload gives %0.2f MACs a cycle, below 54", macs_per_cycle));
+        $display("%s: %0.2f MACs a cycle at G=%0d, peak %0d, required %0.1f", test_name, macs_per_cycle, GROUPS, 16 * GROUPS, GOAL_MACS);
+        if (macs_per_cycle < GOAL_MACS)
+            fail($sformatf("workload gives %0.2f MACs a cycle, below %0.1f", macs_per_cycle, GOAL_MACS));
         set_irq(IRQ_LOW);
     endtask
 
@@ -955,9 +997,9 @@ module gemv_top_tb;
         start_layer();
         finish_layer(32'h0);
         layer_cycles = last_res_cycle - first_act_cycle + 1;
-        $display("%s: unstalled layer took %0d cycles for %0d beats", test_name, layer_cycles, lay_words + lay_beats);
-        if (layer_cycles > lay_words + lay_beats + 40)
-            fail($sformatf("unstalled layer took %0d cycles, above %0d beats and 40 cycles of latency", layer_cycles, lay_words + lay_beats));
+        $display("%s: unstalled layer took %0d cycles for %0d beats, expected %0d", test_name, layer_cycles, lay_words + lay_beats, unstalled_cycles());
+        if (layer_cycles != unstalled_cycles())
+            fail($sformatf("unstalled layer took %0d cycles, expected %0d (%0d beats, slip %0d)", layer_cycles, unstalled_cycles(), lay_words + lay_beats, start_slip()));
         for (n = 0; n < layers; n = n + 1) begin
             set_stalls(10 + 20 * n, 15 + 20 * n, 25, 8, 300);
             prepare_layer(k, r);
@@ -1060,13 +1102,13 @@ module gemv_top_tb;
 
     task automatic test_sizes();
         integer n;
-        integer sizes_k [0:7];
-        integer sizes_r [0:7];
-        sizes_k = '{8, 40, 200, 8, 24, 256, 104, 480};
-        sizes_r = '{8, 16, 24, 64, 40, 8, 16, 8};
+        integer sizes_k [0:8];
+        integer sizes_r [0:8];
+        sizes_k = '{8, 40, 200, 8, 24, 256, 104, 480, 32};
+        sizes_r = '{8, 16, 24, 64, 40, 8, 16, 8, 24};
         write_check(IRQ_ENABLE, DONE, OKAY);
         extra_beats = 1'b1;
-        for (n = 0; n < 8; n = n + 1) begin
+        for (n = 0; n < 9; n = n + 1) begin
             set_stalls(n % 3 * 10, n % 2 * 20, n % 4 * 10, 0, 1);
             prepare_layer(sizes_k[n], sizes_r[n]);
             set_irq(IRQ_DONE);
@@ -1596,6 +1638,11 @@ module gemv_top_tb;
             aresetn <= #(DRIVE) 1'b1;
             clk_cycles(8);
             settle_after_reset();
+
+            // Check that the design has the bench's LANE_GROUPS
+            axi_read(CONFIG);
+            if (last_rdata[3:0] != GROUPS)
+                fail($sformatf("CONFIG reads LANE_GROUPS %0d, the bench is built for %0d", last_rdata[3:0], GROUPS));
             read_check(CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, OKAY);
             set_irq(IRQ_LOW);
             case (test_name)
@@ -1603,9 +1650,9 @@ module gemv_top_tb;
                     watchdog_cycles = 40000;
                     test_workload();
                 end
-                "stall_k32": begin
+                "stall_k24": begin
                     watchdog_cycles = 60000;
-                    test_stalls(32, 2048, 2);
+                    test_stalls(24, 2048, 2);
                 end
                 "stall_k512": begin
                     watchdog_cycles = 60000;
