@@ -22,3 +22,8 @@ help:
 	@echo "Stages: BLOCK-synth -floorplan -gplace -dplace -place -cts -route -final"
 	@echo "Checks: BLOCK-check BLOCK-report BLOCK-image ci-flow"
 	@echo "Options: NUM_CORES=$(NUM_CORES) FORCE=1"
+
+# Landing checks, as run by continuous integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

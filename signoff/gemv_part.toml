@@ -1,0 +1,53 @@
+# Partition sign-off configuration
+include = "signoff/gemv_part.limits.toml"
+design = "designs/gemv_part.json"
+
+[files]
+synth = "build/gemv_part/results/asap7/gemv_part/base/1_2_yosys.v"
+odb = "build/gemv_part/results/asap7/gemv_part/base/6_final.odb"
+gds = "build/gemv_part/results/asap7/gemv_part/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gemv_part_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/gemv_part_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemv_part_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis, by the flow's own scripts"
+
+# Partition port budgets: the top's spine registers sit beside every pin
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[power]
+mode = "func"
