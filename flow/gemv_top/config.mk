@@ -43,12 +43,18 @@ export PDN_TCL = $(GEMV_TOP_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 2
 
-# Scan: every flop but the reset synchronizers
+# Scan: every flop but the reset synchronizers, in the top's own chains 80 to 95 with their ends on the east edge
 export SCAN_EXCLUDE = *rst_sync*stage* *reset_sync*stage*
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_MAX = 300
+export SCAN_FIRST_CHAIN = 80
+export SCAN_EDGE = east
+export SCAN_MAP = $(PROJECT_ROOT)/build/gemv_top/gemv_top_scan_map.txt
 
 # Placement
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
 
 # Place without the timing-driven mode for now.
 # Its rebuffering stops with RSZ-2008 on the port buffer that drives the partitions' scan_en pins, which load over 1 pF each in a view from the placed partition.

@@ -41,6 +41,3 @@ set expect(pin_edges) {
 # Chains 0 to 79 pass through to the partitions and 80 to 95 are the top's own
 set expect(scan_chains) 16
 set expect(scan_max) 300
-
-# The top's chains end on the east edge, so their height above the south edge is not bounded
-set expect(scan_end_depth) 1.0

@@ -9,13 +9,15 @@ set spine_lo [dict get $outline spine_lo]
 set spine_hi [dict get $outline spine_hi]
 set column_x [expr {$notch_x - [dict get $outline channel]}]
 
-# Expand bus names into bit names, most significant bit last
-proc bits {name msb {lsb 0}} {
-  set names {}
-  for {set i $lsb} {$i <= $msb} {incr i} {
-    lappend names "$name\[$i\]"
+# List the bits of a bus port from the netlist, lowest first
+proc bus {name} {
+  set bits {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(.*)\[(\d+)\]$} [$term getName] -> base index] && $base eq $name} {
+      lappend bits [list $index [$term getName]]
+    }
   }
-  return $names
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
 # Spread pins evenly over every second track of the given layers along one edge.
@@ -64,16 +66,17 @@ proc spread {names layers side edge from to} {
   puts [format "pins: %d placed from %.3f to %.3f um on %s" $count $from $to $layers]
 }
 
-# Weights and activations on the notch, west edge
-set notch_west [concat act_valid act_ready [bits act_data 63] [bits w_data 255]]
+# Weights and activations on the notch, west edge, as many weight bits as the routing channel carries
+set weights [bus w_data]
+set notch_west [concat act_valid act_ready [bus act_data] [lrange $weights 0 255]]
 spread $notch_west {M4 M6} west $notch_x [expr {$spine_hi + 1}] [expr {$die_h - 1}]
 
 # Rest of the weights on the notch, south edge
-set notch_south [concat w_valid w_ready [bits w_data 639 256]]
+set notch_south [concat w_valid w_ready [lrange $weights 256 end]]
 spread $notch_south {M5 M7} south $spine_hi [expr {$notch_x + 1}] [expr {$die_w - 1}]
 
 # Results on the south edge of the east column
-set results [concat res_valid res_ready [bits res_data 255]]
+set results [concat res_valid res_ready [bus res_data]]
 spread $results {M5 M7} north 0 [expr {$column_x + 1}] [expr {$die_w - 1}]
 
 # Clocks, resets and test controls on the east edge, in the middle of the spine
@@ -82,16 +85,16 @@ set controls {clk aclk rst_n aresetn scan_clk test_mode scan_en}
 spread $controls {M4} west $die_w [expr {$middle - 3}] [expr {$middle + 3}]
 
 # Scan chain ends beside them, so that the partitions' chains run along the spine and not over a partition
-spread [bits scan_in 95] {M4 M6} west $die_w [expr {$middle + 4}] [expr {$spine_hi - 1}]
-spread [bits scan_out 95] {M4 M6} west $die_w [expr {$spine_lo + 1}] [expr {$middle - 4}]
+spread [bus scan_in] {M4 M6} west $die_w [expr {$middle + 4}] [expr {$spine_hi - 1}]
+spread [bus scan_out] {M4 M6} west $die_w [expr {$spine_lo + 1}] [expr {$middle - 4}]
 
 # AXI4-Lite and the interrupt on the east column below the spine
 set axi [concat \
-  [bits s_axi_awaddr 11] s_axi_awvalid s_axi_awready \
-  [bits s_axi_wdata 31] [bits s_axi_wstrb 3] s_axi_wvalid s_axi_wready \
-  [bits s_axi_bresp 1] s_axi_bvalid s_axi_bready \
-  [bits s_axi_araddr 11] s_axi_arvalid s_axi_arready \
-  [bits s_axi_rdata 31] [bits s_axi_rresp 1] s_axi_rvalid s_axi_rready irq]
+  [bus s_axi_awaddr] s_axi_awvalid s_axi_awready \
+  [bus s_axi_wdata] [bus s_axi_wstrb] s_axi_wvalid s_axi_wready \
+  [bus s_axi_bresp] s_axi_bvalid s_axi_bready \
+  [bus s_axi_araddr] s_axi_arvalid s_axi_arready \
+  [bus s_axi_rdata] [bus s_axi_rresp] s_axi_rvalid s_axi_rready irq]
 spread $axi {M4 M6} west $die_w [expr {$spine_lo - 30}] [expr {$spine_lo - 2}]
 
 # Fail on any port left without a place
