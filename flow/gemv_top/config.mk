@@ -49,6 +49,9 @@ export SCAN_CHAINS = 16
 export SCAN_CHAIN_MAX = 300
 export SCAN_FIRST_CHAIN = 80
 export SCAN_EDGE = east
+
+# Keep the aclk flops in chains of their own, because a step from clk to aclk in a chain has no timing bound
+export SCAN_BY_CLOCK = 1
 export SCAN_MAP = $(PROJECT_ROOT)/build/gemv_top/gemv_top_scan_map.txt
 
 # Placement

@@ -27,34 +27,139 @@ foreach inst [$block getInsts] {
   }
 }
 set count [llength $flops]
-set length [expr {($count + $chains - 1) / $chains}]
+
+# Follow a clock net up through buffers, inverters and clock gates to the
+# net that the clock source drives
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Group the flops by clock where chains must keep to one domain, since a
+# step from one clock to another in a chain has no timing bound
+set groups [dict create]
+set by_clock [expr {[info exists ::env(SCAN_BY_CLOCK)] && $::env(SCAN_BY_CLOCK)}]
+foreach entry $flops {
+  set root all
+  if {$by_clock} {
+    set root [clock_root [[[lindex $entry 0] findITerm CLK] getNet]]
+  }
+  dict lappend groups $root $entry
+}
+
+# Share the chains among the groups by size, at least one each, and order
+# the groups along the edge so that each group's chains lie near their pins
+set shares {}
+dict for {root members} $groups {
+  set mean 0.0
+  foreach entry $members {
+    set mean [expr {$mean + [lindex $entry 1]}]
+  }
+  lappend shares [list $root [llength $members] [expr {$mean / [llength $members]}]]
+}
+set shares [lsort -real -index 2 $shares]
+if {[llength $shares] > $chains} {
+  utl::error FLW 933 "scan: [llength $shares] clock domains for $chains chains"
+}
+set given 0
+set plan {}
+foreach share $shares {
+  lassign $share root size
+  set quota [expr {max(1, int(floor(double($size) * $chains / $count)))}]
+  lappend plan [list $root $size $quota]
+  incr given $quota
+}
+while {$given < $chains} {
+  set best 0
+  set best_length 0
+  for {set index 0} {$index < [llength $plan]} {incr index} {
+    lassign [lindex $plan $index] root size quota
+    set group_length [expr {double($size) / $quota}]
+    if {$group_length > $best_length} {
+      set best $index
+      set best_length $group_length
+    }
+  }
+  lassign [lindex $plan $best] root size quota
+  lset plan $best [list $root $size [expr {$quota + 1}]]
+  incr given
+}
+while {$given > $chains} {
+  set best -1
+  set best_length 0
+  for {set index 0} {$index < [llength $plan]} {incr index} {
+    lassign [lindex $plan $index] root size quota
+    if {$quota < 2} {
+      continue
+    }
+    set group_length [expr {double($size) / ($quota - 1)}]
+    if {$best < 0 || $group_length < $best_length} {
+      set best $index
+      set best_length $group_length
+    }
+  }
+  lassign [lindex $plan $best] root size quota
+  lset plan $best [list $root $size [expr {$quota - 1}]]
+  incr given -1
+}
+
+set length 0
+foreach group $plan {
+  lassign $group root size quota
+  set length [expr {max($length, ($size + $quota - 1) / $quota)}]
+  if {$by_clock} {
+    utl::info FLW 934 "scan: $size flops on $root in $quota chains"
+  }
+}
 if {$length > $limit} {
   utl::error FLW 930 "scan: $count flops need chains of $length, over the limit of $limit"
 }
 utl::info FLW 931 "scan: $count flops in $chains chains of at most $length"
 
-# Cut the core into one strip per chain across the edge of the scan pins,
+# Cut each group into one strip per chain across the edge of the scan pins,
 # in the order of the pins, so that chain c lies nearest its pins. Each chain
 # runs away from the edge in one half of its strip and comes back in the
 # other, so that both of its ends lie near the edge.
-set flops [lsort -integer -index 1 $flops]
 set order {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  set members [concat $up $down]
+foreach group $plan {
+  lassign $group root size quota
+  set members_of_group [lsort -integer -index 1 [dict get $groups $root]]
+  for {set strip_index 0} {$strip_index < $quota} {incr strip_index} {
+    set strip [lrange $members_of_group [expr {$strip_index * $size / $quota}] [expr {($strip_index + 1) * $size / $quota - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set members [concat $up $down]
 
-  # End on a flop whose output reaches no port, so that scan_out keeps a net of its own
-  for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
-    set net [[[lindex $members $last 0] findITerm QN] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
-      break
+    # End on a flop whose output reaches no port, so that scan_out keeps a net of its own
+    for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
+      set net [[[lindex $members $last 0] findITerm QN] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+        break
+      }
     }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+    lappend order $members
   }
-  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
-  lappend order $members
 }
 
 # Remove the tie that drove an output port in the RTL
