@@ -3,9 +3,15 @@
 set clk_period 943
 source constraints/gemv_part_common.sdc
 
-# Scan is off in functional use
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow sets GEMV_TEST_PINS_FREE and leaves the test pins free, because the
+# resizer builds no buffer tree on a held scan_en and repairs no hold on the
+# chains. Sign-off reads the case analysis.
+if {![info exists ::env(GEMV_TEST_PINS_FREE)]} {
+  # Test logic is off in functional use
+  set_case_analysis 0 [get_ports test_mode]
+  # Scan is off in functional use
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port budgets
 set outside [at_mean_arrival clk]

@@ -12,9 +12,17 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SDC_FILE = $(PROJECT_ROOT)/constraints/gemv_part_func.sdc
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/gemv_part_func.sdc
+export GEMV_TEST_PINS_FREE = 1
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/lib/rc.tcl
+
+# Corners
+# Repair sees SS and FF, so that hold is fixed at both. The SRAM has only a
+# typical view, which both lists carry.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Synthesis
 # The stock adder map and RVT-first mapping leave the 8x8 multipliers short
@@ -28,8 +36,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
-export DIE_AREA = 0 0 114.48 123.66
-export CORE_AREA = 1.08 1.08 113.40 122.58
+export DIE_AREA = 0 0 96.984 123.66
+export CORE_AREA = 1.08 1.08 95.904 122.58
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl

@@ -4,57 +4,78 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 
-# Expand bus names into bit names, lowest bit first
-proc bits {bus first last} {
+# Bits of a bus as the netlist has them, lowest bit first
+proc bus {block name} {
+  set indices {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> base index] && $base eq $name} {
+      lappend indices $index
+    }
+  }
+  if {![llength $indices]} {
+    utl::error FLW 923 "pin plan: the netlist has no bus $name"
+  }
   set names {}
-  for {set i $first} {$i <= $last} {incr i} {
-    lappend names "${bus}\[$i\]"
+  foreach index [lsort -integer $indices] {
+    lappend names "$name\[$index\]"
   }
   return $names
 }
 
-# Centre group, west to east in the order of the data flow
-set centre [concat \
-  psum_valid [bits psum_data 0 63] psum_credit \
-  wt_valid wt_credit cfg_start [bits cfg_words 0 10] [bits cfg_span 0 8] \
+# Centre pins, west to east in the order of the data flow.
+# They are split in two around the middle of the edge, so that a middle lane
+# group's weight slice can sit right under its group.
+set centre_west [concat \
+  psum_valid [bus $block psum_data] psum_credit \
+  wt_valid wt_credit cfg_start [bus $block cfg_words] [bus $block cfg_span] \
   rst_n test_mode clk scan_en]
-for {set chain 0} {$chain < 20} {incr chain} {
-  lappend centre "scan_in\[$chain\]" "scan_out\[$chain\]"
+foreach scan_in [bus $block scan_in] scan_out [bus $block scan_out] {
+  lappend centre_west $scan_in $scan_out
 }
-set centre [concat $centre \
-  act_valid [bits act_addr 0 9] [bits act_data 0 63] \
-  bist_start bist_done [bits bist_fail 0 3] [bits bist_addr 0 31]]
+set centre_east [concat \
+  act_valid [bus $block act_addr] [bus $block act_data] \
+  bist_start bist_done [bus $block bist_fail] [bus $block bist_addr]]
 
 # Every pin sits on the south edge on an M5 track.
-# The centre group is packed at three tracks a pin, and each weight slice
-# is spread over its lane group's quarter of the edge as far as the centre
-# group leaves room.
+# The centre pins are packed at three tracks a pin, and each weight slice of
+# 40 bits is spread at five tracks over its lane group's share of the edge.
 set track 0.048
 set track_offset 0.012
 set centre_pitch [expr {3 * $track}]
 set slice_pitch [expr {5 * $track}]
 set gap 1.0
-set centre_width [expr {[llength $centre] * $centre_pitch}]
-set centre_lo [expr {($die_width - $centre_width) / 2}]
-set centre_hi [expr {$centre_lo + $centre_width}]
+set weights [bus $block wt_data]
+set groups [expr {[llength $weights] / 40}]
+set slice_width [expr {40 * $slice_pitch}]
 
-set segments [list [list $centre_lo $centre_pitch $centre]]
-for {set group 0} {$group < 4} {incr group} {
-  set slice [bits wt_data [expr {40 * $group}] [expr {40 * $group + 39}]]
-  set slice_width [expr {[llength $slice] * $slice_pitch}]
-  set lo [expr {$die_width * (2 * $group + 1) / 8.0 - $slice_width / 2}]
-  if {$group == 1} {
-    set lo [expr {min($lo, $centre_lo - $gap - $slice_width)}]
-  } elseif {$group == 2} {
-    set lo [expr {max($lo, $centre_hi + $gap)}]
+# Order the segments along the edge, each with the x it would like to start at
+set segments {}
+set middle [expr {$die_width / 2}]
+set west_width [expr {[llength $centre_west] * $centre_pitch}]
+set east_width [expr {[llength $centre_east] * $centre_pitch}]
+for {set group 0} {$group < $groups} {incr group} {
+  set centre_x [expr {$die_width * (2 * $group + 1) / (2.0 * $groups)}]
+  set slice [lrange $weights [expr {40 * $group}] [expr {40 * $group + 39}]]
+  if {2 * $group + 1 == $groups} {
+    set slice_lo [expr {$centre_x - $slice_width / 2}]
+    lappend segments [list [expr {$slice_lo - $gap - $west_width}] $centre_pitch $centre_west]
+    lappend segments [list $slice_lo $slice_pitch $slice]
+    lappend segments [list [expr {$slice_lo + $slice_width + $gap}] $centre_pitch $centre_east]
+    continue
   }
-  lappend segments [list $lo $slice_pitch $slice]
+  if {2 * $group == $groups} {
+    lappend segments [list [expr {$middle - $west_width}] $centre_pitch $centre_west]
+    lappend segments [list $middle $centre_pitch $centre_east]
+  }
+  lappend segments [list [expr {$centre_x - $slice_width / 2}] $slice_pitch $slice]
 }
 
-# Place each segment on tracks
+# Place each segment on tracks, pushed east of the one before where they meet
 set placed 0
+set x_end 0.0
 foreach segment $segments {
   lassign $segment lo pitch names
+  set lo [expr {max($lo, $x_end + $gap)}]
   set x [expr {$track_offset + ceil(($lo - $track_offset) / $track) * $track}]
   foreach name $names {
     if {[$block findBTerm $name] eq "NULL"} {
@@ -65,6 +86,11 @@ foreach segment $segments {
     set x [expr {$x + $pitch}]
     incr placed
   }
+  set x_end $x
+  utl::info FLW 924 [format "pin plan: %s to %s from %.1f um" [lindex $names 0] [lindex $names end] $lo]
+}
+if {$x_end > $die_width - $gap} {
+  utl::error FLW 925 [format "pin plan ends at %.1f um, beyond the die width of %.1f um" $x_end $die_width]
 }
 
 # Every signal pin must be in the plan
@@ -78,5 +104,4 @@ foreach bterm [$block getBTerms] {
 if {$placed != $signal_pins} {
   utl::error FLW 921 "pin plan places $placed of $signal_pins pins"
 }
-utl::info FLW 922 [format "pin plan: %d pins on the south edge, centre group %.1f to %.1f um" \
-  $placed $centre_lo $centre_hi]
+utl::info FLW 922 [format "pin plan: %d pins on the south edge for %d lane groups" $placed $groups]
