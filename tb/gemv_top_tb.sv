@@ -162,6 +162,8 @@ module gemv_top_tb;
     integer res_low_pct = 0;
     integer res_burst_permil = 0;
     integer res_burst_max = 0;
+    logic   res_blocked = 1'b0;
+    logic   padding_noise = 1'b0;
 
     // Monitor-owned state of the core domain
     logic   core_sync1 = 1'b1;
@@ -264,6 +266,8 @@ module gemv_top_tb;
             block = slot_block(t, slot);
             if (block < lay_blocks)
                 beat[20 * slot +: 20] = wt_mem[slot_row(pass, slot) * lay_blocks + block];
+            else if (padding_noise)
+                beat[20 * slot +: 20] = stall_random()[19:0];
         end
         return beat;
     endfunction
@@ -418,6 +422,8 @@ module gemv_top_tb;
         pick = stall_random();
         if (random_inputs) begin
             res_ready <= pick[7];
+        end else if (res_blocked) begin
+            res_ready <= 1'b0;
         end else if (res_low_left > 0) begin
             res_ready <= 1'b0;
             res_low_left <= res_low_left - 1;
@@ -966,6 +972,14 @@ module gemv_top_tb;
         return lay_words + lay_beats + 4 + start_slip() + 12;
     endfunction
 
+    // Weight beats a layer takes while no result beat is taken: 8 finished
+    // passes (result register and spare, 4 buffer entries, psum and drain
+    // registers), the pass held in the lanes with 5 beats behind it, and 16
+    // FIFO entries.
+    function automatic integer held_beats();
+        return 9 * lay_pass_beats + 5 + 16;
+    endfunction
+
     // Tests
     task automatic test_workload();
         real macs_per_cycle;
@@ -987,6 +1001,7 @@ module gemv_top_tb;
 
     task automatic test_stalls(input integer k, input integer r, input integer layers);
         integer n;
+        integer low_run;
         longint layer_cycles;
         write_check(IRQ_ENABLE, DONE, OKAY);
 
@@ -1000,6 +1015,22 @@ module gemv_top_tb;
         $display("%s: unstalled layer took %0d cycles for %0d beats, expected %0d", test_name, layer_cycles, lay_words + lay_beats, unstalled_cycles());
         if (layer_cycles != unstalled_cycles())
             fail($sformatf("unstalled layer took %0d cycles, expected %0d (%0d beats, slip %0d)", layer_cycles, unstalled_cycles(), lay_words + lay_beats, start_slip()));
+
+        // Hold res_ready low until w_ready stays low, then count what was stored
+        prepare_layer(k, r / 4);
+        res_blocked = 1'b1;
+        set_irq(IRQ_DONE);
+        start_layer();
+        low_run = 0;
+        while (low_run < 100) begin
+            @(posedge clk);
+            low_run = (act_taken == lay_words && !w_ready) ? low_run + 1 : 0;
+        end
+        $display("%s: %0d weight beats taken with res_ready low, expected %0d", test_name, wt_taken, held_beats());
+        if (wt_taken != held_beats())
+            fail($sformatf("%0d weight beats taken with res_ready low, expected %0d", wt_taken, held_beats()));
+        res_blocked = 1'b0;
+        finish_layer(32'h0);
         for (n = 0; n < layers; n = n + 1) begin
             set_stalls(10 + 20 * n, 15 + 20 * n, 25, 8, 300);
             prepare_layer(k, r);
@@ -1110,6 +1141,7 @@ module gemv_top_tb;
         extra_beats = 1'b1;
         for (n = 0; n < 9; n = n + 1) begin
             set_stalls(n % 3 * 10, n % 2 * 20, n % 4 * 10, 0, 1);
+            padding_noise = n % 2 == 1;
             prepare_layer(sizes_k[n], sizes_r[n]);
             set_irq(IRQ_DONE);
             start_layer();
@@ -1117,6 +1149,7 @@ module gemv_top_tb;
             set_irq(IRQ_LOW);
         end
         extra_beats = 1'b0;
+        padding_noise = 1'b0;
     endtask
 
     task automatic test_bist(input logic faults);
