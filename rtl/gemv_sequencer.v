@@ -17,7 +17,7 @@ module gemv_sequencer (
 
     output reg         layer_start,
     output reg  [10:0] words,
-    output reg  [8:0]  span,
+    output wire [8:0]  span,
     output reg  [12:0] passes,
     output reg         bist_go,
 
@@ -54,8 +54,6 @@ module gemv_sequencer (
     wire r_ok     = (r_value[2:0] == 3'd0) & (r_value[15:3] != 13'd0) & ~r_value[16];
     wire start_ok = take_start & ~busy & k_ok & r_ok;
     wire bist_ok  = take_bist & ~busy & ~start_ok;
-
-    wire [8:0] span_value = k_value[13:5] + {8'd0, k_value[4:3] != 2'd0};
 
     // Count accepted result beats
     reg         layer_run;
@@ -99,8 +97,59 @@ module gemv_sequencer (
     always @(posedge clk) begin
         if (start_ok) begin
             words  <= k_value[13:3];
-            span   <= span_value;
             passes <= r_value[15:3];
+        end
+    end
+
+    // Divide W + G - 1 by G
+    // Six restoring steps a cycle, so S is ready three cycles after START.
+    // That is the cycle of the earliest weight beat (W = 1), and no ready
+    // waits for S, so the divider must not take a third cycle.
+    localparam [3:0]  GROUPS = `LANE_GROUPS;
+    localparam [10:0] ROUND  = `LANE_GROUPS - 1;
+
+    reg  [11:0] quotient;
+    reg  [2:0]  remainder;
+    reg  [1:0]  cycles_left;
+    reg         span_new;
+    reg  [5:0]  digits;
+    reg  [2:0]  rest;
+    reg  [3:0]  trial;
+    integer     i;
+
+    always @(*) begin
+        rest = remainder;
+        for (i = 0; i < 6; i = i + 1) begin
+            trial       = {rest, quotient[11-i]};
+            digits[5-i]   = trial >= GROUPS;
+            rest        = digits[5-i] ? trial[2:0] - GROUPS[2:0] : trial[2:0];
+        end
+    end
+
+    assign span = quotient[8:0];
+
+    always @(posedge clk) begin
+        if (start_ok) begin
+            quotient  <= {1'b0, k_value[13:3] + ROUND};
+            remainder <= 3'd0;
+        end else if (cycles_left != 2'd0) begin
+            quotient  <= {quotient[5:0], digits};
+            remainder <= rest;
+        end
+    end
+
+    // Count the two division cycles
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cycles_left <= 2'd0;
+            span_new   <= 1'b0;
+        end else begin
+            span_new <= cycles_left == 2'd1;
+            if (start_ok) begin
+                cycles_left <= 2'd2;
+            end else if (cycles_left != 2'd0) begin
+                cycles_left <= cycles_left - 2'd1;
+            end
         end
     end
 
@@ -135,12 +184,12 @@ module gemv_sequencer (
     assign status_event  = event_hold[6:1];
     assign bist_go_event = event_hold[7];
 
-    // Drive partition configuration
+    // Configure the partitions once S is known
     always @(posedge clk) begin
         if (!rst_n) begin
             cfg_start <= 1'b0;
         end else begin
-            cfg_start <= layer_start;
+            cfg_start <= span_new;
         end
     end
 

@@ -3,47 +3,47 @@
 `include "gemv_defs.vh"
 
 module gemv_top (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire         aclk,
-    input  wire         aresetn,
+    input  wire                        clk,
+    input  wire                        rst_n,
+    input  wire                        aclk,
+    input  wire                        aresetn,
 
-    input  wire         w_valid,
-    output wire         w_ready,
-    input  wire [639:0] w_data,
+    input  wire                        w_valid,
+    output wire                        w_ready,
+    input  wire [160*`LANE_GROUPS-1:0] w_data,
 
-    input  wire         act_valid,
-    output wire         act_ready,
-    input  wire [63:0]  act_data,
+    input  wire                        act_valid,
+    output wire                        act_ready,
+    input  wire [63:0]                 act_data,
 
-    output wire         res_valid,
-    input  wire         res_ready,
-    output wire [255:0] res_data,
+    output wire                        res_valid,
+    input  wire                        res_ready,
+    output wire [255:0]                res_data,
 
-    input  wire [11:0]  s_axi_awaddr,
-    input  wire         s_axi_awvalid,
-    output wire         s_axi_awready,
-    input  wire [31:0]  s_axi_wdata,
-    input  wire [3:0]   s_axi_wstrb,
-    input  wire         s_axi_wvalid,
-    output wire         s_axi_wready,
-    output wire [1:0]   s_axi_bresp,
-    output wire         s_axi_bvalid,
-    input  wire         s_axi_bready,
-    input  wire [11:0]  s_axi_araddr,
-    input  wire         s_axi_arvalid,
-    output wire         s_axi_arready,
-    output wire [31:0]  s_axi_rdata,
-    output wire [1:0]   s_axi_rresp,
-    output wire         s_axi_rvalid,
-    input  wire         s_axi_rready,
-    output wire         irq,
+    input  wire [11:0]                 s_axi_awaddr,
+    input  wire                        s_axi_awvalid,
+    output wire                        s_axi_awready,
+    input  wire [31:0]                 s_axi_wdata,
+    input  wire [3:0]                  s_axi_wstrb,
+    input  wire                        s_axi_wvalid,
+    output wire                        s_axi_wready,
+    output wire [1:0]                  s_axi_bresp,
+    output wire                        s_axi_bvalid,
+    input  wire                        s_axi_bready,
+    input  wire [11:0]                 s_axi_araddr,
+    input  wire                        s_axi_arvalid,
+    output wire                        s_axi_arready,
+    output wire [31:0]                 s_axi_rdata,
+    output wire [1:0]                  s_axi_rresp,
+    output wire                        s_axi_rvalid,
+    input  wire                        s_axi_rready,
+    output wire                        irq,
 
-    input  wire         scan_clk,
-    input  wire         test_mode,
-    input  wire         scan_en,
-    input  wire [95:0]  scan_in,
-    output wire [95:0]  scan_out
+    input  wire                        scan_clk,
+    input  wire                        test_mode,
+    input  wire                        scan_en,
+    input  wire [95:0]                 scan_in,
+    output wire [95:0]                 scan_out
 );
 
     // Clock trees
@@ -189,9 +189,11 @@ module gemv_top (
     );
 
     // Weight ingress
-    wire         wt_spine_valid;
-    wire [639:0] wt_spine_data;
-    wire [3:0]   part_wt_credit;
+    localparam PART_BITS = 40 * `LANE_GROUPS;
+
+    wire                   wt_spine_valid;
+    wire [4*PART_BITS-1:0] wt_spine_data;
+    wire [3:0]             part_wt_credit;
 
     gemv_wt_ingress u_wt_ingress (
         .clk            (core_clk),
@@ -254,7 +256,7 @@ module gemv_top (
         .scan_in     (scan_in[19:0]),
         .scan_out    (scan_out[19:0]),
         .wt_valid    (wt_spine_valid),
-        .wt_data     (wt_spine_data[159:0]),
+        .wt_data     (wt_spine_data[0*PART_BITS +: PART_BITS]),
         .wt_credit   (part_wt_credit[0]),
         .act_valid   (act_spine_valid),
         .act_addr    (act_spine_addr),
@@ -279,7 +281,7 @@ module gemv_top (
         .scan_in     (scan_in[39:20]),
         .scan_out    (scan_out[39:20]),
         .wt_valid    (wt_spine_valid),
-        .wt_data     (wt_spine_data[319:160]),
+        .wt_data     (wt_spine_data[1*PART_BITS +: PART_BITS]),
         .wt_credit   (part_wt_credit[1]),
         .act_valid   (act_spine_valid),
         .act_addr    (act_spine_addr),
@@ -304,7 +306,7 @@ module gemv_top (
         .scan_in     (scan_in[59:40]),
         .scan_out    (scan_out[59:40]),
         .wt_valid    (wt_spine_valid),
-        .wt_data     (wt_spine_data[479:320]),
+        .wt_data     (wt_spine_data[2*PART_BITS +: PART_BITS]),
         .wt_credit   (part_wt_credit[2]),
         .act_valid   (act_spine_valid),
         .act_addr    (act_spine_addr),
@@ -329,7 +331,7 @@ module gemv_top (
         .scan_in     (scan_in[79:60]),
         .scan_out    (scan_out[79:60]),
         .wt_valid    (wt_spine_valid),
-        .wt_data     (wt_spine_data[639:480]),
+        .wt_data     (wt_spine_data[3*PART_BITS +: PART_BITS]),
         .wt_credit   (part_wt_credit[3]),
         .act_valid   (act_spine_valid),
         .act_addr    (act_spine_addr),

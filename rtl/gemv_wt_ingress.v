@@ -3,21 +3,21 @@
 `include "gemv_defs.vh"
 
 module gemv_wt_ingress (
-    input  wire         clk,
-    input  wire         rst_n,
+    input  wire                        clk,
+    input  wire                        rst_n,
 
-    input  wire         layer_start,
-    input  wire         load_done,
-    input  wire [8:0]   span,
-    input  wire [12:0]  passes,
+    input  wire                        layer_start,
+    input  wire                        load_done,
+    input  wire [8:0]                  span,
+    input  wire [12:0]                 passes,
 
-    input  wire         w_valid,
-    output wire         w_ready,
-    input  wire [639:0] w_data,
+    input  wire                        w_valid,
+    output wire                        w_ready,
+    input  wire [160*`LANE_GROUPS-1:0] w_data,
 
-    output reg          spine_valid,
-    output reg  [639:0] spine_data,
-    input  wire [3:0]   part_wt_credit
+    output reg                         spine_valid,
+    output reg  [160*`LANE_GROUPS-1:0] spine_data,
+    input  wire [3:0]                  part_wt_credit
 );
 
     wire take = w_valid & w_ready;
@@ -109,9 +109,9 @@ module gemv_wt_ingress (
 
     // Port register
     // Data loads every cycle and the beat flag qualifies it, so w_valid
-    // does not have to reach 640 load enables within its input budget.
-    reg         beat_q;
-    reg [639:0] data_q;
+    // does not have to reach 480 load enables within its input budget.
+    reg                        beat_q;
+    reg [160*`LANE_GROUPS-1:0] data_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
