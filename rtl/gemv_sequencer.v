@@ -102,9 +102,11 @@ module gemv_sequencer (
     end
 
     // Divide W + G - 1 by G
-    // Six restoring steps a cycle, so S is ready three cycles after START.
-    // That is the cycle of the earliest weight beat (W = 1), and no ready
-    // waits for S, so the divider must not take a third cycle.
+    // The first cycle divides the top eight bits and the second the low four,
+    // so S is ready three cycles after START. That is the cycle of the
+    // earliest weight beat (W = 1), and no ready waits for S, so the divider
+    // must not take a third cycle. Eight and four steps keep both cycles
+    // functions of seven bits, which the logic flattens into a short path.
     localparam [3:0]  GROUPS = `LANE_GROUPS;
     localparam [10:0] ROUND  = `LANE_GROUPS - 1;
 
@@ -112,17 +114,29 @@ module gemv_sequencer (
     reg  [2:0]  remainder;
     reg  [1:0]  cycles_left;
     reg         span_new;
-    reg  [5:0]  digits;
-    reg  [2:0]  rest;
-    reg  [3:0]  trial;
+    reg  [7:0]  digits_high;
+    reg  [3:0]  digits_low;
+    reg  [2:0]  rest_high;
+    reg  [2:0]  rest_low;
+    reg  [3:0]  trial_high;
+    reg  [3:0]  trial_low;
     integer     i;
 
     always @(*) begin
-        rest = remainder;
-        for (i = 0; i < 6; i = i + 1) begin
-            trial       = {rest, quotient[11-i]};
-            digits[5-i]   = trial >= GROUPS;
-            rest        = digits[5-i] ? trial[2:0] - GROUPS[2:0] : trial[2:0];
+        rest_high = 3'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            trial_high       = {rest_high, quotient[11-i]};
+            digits_high[7-i] = trial_high >= GROUPS;
+            rest_high        = digits_high[7-i] ? trial_high[2:0] - GROUPS[2:0] : trial_high[2:0];
+        end
+    end
+
+    always @(*) begin
+        rest_low = remainder;
+        for (i = 0; i < 4; i = i + 1) begin
+            trial_low       = {rest_low, quotient[3-i]};
+            digits_low[3-i] = trial_low >= GROUPS;
+            rest_low        = digits_low[3-i] ? trial_low[2:0] - GROUPS[2:0] : trial_low[2:0];
         end
     end
 
@@ -130,11 +144,12 @@ module gemv_sequencer (
 
     always @(posedge clk) begin
         if (start_ok) begin
-            quotient  <= {1'b0, k_value[13:3] + ROUND};
-            remainder <= 3'd0;
-        end else if (cycles_left != 2'd0) begin
-            quotient  <= {quotient[5:0], digits};
-            remainder <= rest;
+            quotient <= {1'b0, k_value[13:3] + ROUND};
+        end else if (cycles_left == 2'd2) begin
+            quotient  <= {digits_high, quotient[3:0]};
+            remainder <= rest_high;
+        end else if (cycles_left == 2'd1) begin
+            quotient <= {quotient[11:4], digits_low};
         end
     end
 
