@@ -45,10 +45,10 @@ S = ceil(W / G), and so the blocks 2gS to 2(g+1)S - 1 of its row. A pass is
 
 Beat t (0 to 2S-1) of pass q carries, in lane slot L = 2Gp + 2g + r, block
 2gS + t of the row of that lane, in ``w_data[20L+19:20L]``. A slot whose block
-index is K/4 or more carries zero padding, which the lane neither reads nor
-adds. For example, at K = 40 the row has ten blocks (W = 5) and S = 2, so
-group 1 carries blocks 4 to 7 and group 2 carries blocks 8 and 9 followed by
-two padding slots. At K = 8 (W = 1, S = 1) groups 1 and 2 carry padding only.
+index is K/4 or more carries padding, which the lane neither reads nor adds,
+so its contents never change a result. Zeros are recommended. For example, at
+K = 40 the row has ten blocks (W = 5) and S = 2, so group 1 carries blocks 4
+to 7 and group 2 carries blocks 8 and 9 followed by two padding slots. At K = 8 (W = 1, S = 1) groups 1 and 2 carry padding only.
 
 The result beat of pass q carries row 8q+i in ``res_data[32i+31:32i]``.
 
@@ -144,8 +144,8 @@ A layer runs as follows.
 2. Write CTRL with START set. The write response is returned once the core
    has taken the command. BUSY then reads 1, or a refusal bit is set.
 3. Send exactly K / 8 activation beats. ``act_ready`` is high only in this
-   phase, and falls in the cycle after the last activation beat, when
-   ``w_ready`` may rise.
+   phase. It is low in the cycle after the last activation beat, and
+   ``w_ready`` rises in that cycle.
 4. Send exactly R / 8 x 2S weight beats. ``w_ready`` is high only in this
    phase, and only while every weight FIFO of every partition has room.
 5. Accept R / 8 result beats, one for each pass, in pass order.
@@ -205,9 +205,10 @@ Bits 1 to 7 are sticky and are cleared by writing 1. BIST_FAIL is also
 cleared when a BIST pass starts, and is set together with BIST_DONE at the end
 of a pass. IRQ_ENABLE bit 0 reads 0. BIST_RESULT of a macro that passed reads
 exactly 0. CORE_RESET is also set when the AXI4-Lite domain leaves reset while
-the core reset is still in effect, as after power-up with both resets
-released together. ``irq`` is high while any STATUS bit from 1
-to 7 is set together with its IRQ_ENABLE bit.
+the core reset is still in effect, as after power-up when the AXI4-Lite
+domain leaves reset first. Clear it before you enable its interrupt.
+``irq`` is high while any STATUS bit from 1 to 7 is set together with its
+IRQ_ENABLE bit.
 
 Addresses are decoded on all 12 bits, so an address that is not a multiple
 of 4 is unmapped. Reads of unmapped addresses return 0 with SLVERR, and writes
@@ -217,8 +218,11 @@ low, or with neither command bit set, does nothing and is answered with OKAY.
 
 The slave takes one write and one read at a time. It accepts a write address
 and its data in either order, and takes no new write until the previous write
-response has been accepted. A read returns its data in the cycle after the
-address is accepted at the earliest.
+response has been accepted. Counted in ``aclk`` cycles from the cycle in which
+both address and data have been taken, a write to CTRL is answered 2 cycles
+later and every other write 1 cycle later. A read returns its data in the
+cycle after the address is accepted. ``s_axi_wdata[31:17]`` and
+``s_axi_wstrb[3]`` are not read.
 
 Where requests meet
 -------------------
@@ -301,7 +305,8 @@ port              dir   width   function
 ``psum_data``     out   64      row 2p in bits 31:0, row 2p+1 in bits 63:32
 ``psum_credit``   in    1       one result buffer entry freed at the top
 ``bist_start``    in    1       one-cycle pulse, starts March C- on all banks
-``bist_done``     out   1       high from the end of a pass to the next start
+``bist_done``     out   1       high from the end of a pass, low from the
+                                third cycle after the next ``bist_start``
 ``bist_fail``     out   4       fail bit of each bank, valid with ``bist_done``
 ``bist_addr``     out   32      first failing address of bank b in 8b+7:8b
 ================= ===== ======= ===============================================
@@ -309,11 +314,15 @@ port              dir   width   function
 Partition p receives ``w_data[40Gp+40G-1:40Gp]`` (bits 120p+119 to 120p) as
 ``wt_data``, and its ``psum_data`` becomes ``res_data[64p+63:64p]``.
 
-``wt_credit`` returns one credit for each weight FIFO entry that all groups
-have read. The top holds 16 credits for each partition, one for each FIFO
-entry, and sends a beat only when every partition has one.
+A ``wt_valid`` in cycle c can be popped by a group in cycle c + 2.
+``wt_credit`` is a one-cycle pulse in the cycle after the last group of the
+partition pops a FIFO entry. The top holds 16 credits for each partition, one
+for each FIFO entry, and sends a beat only when every partition has one.
 
 ``psum_valid`` is a push, not a valid/ready handshake. The partition holds a
-credit count that starts at 4, the depth of the result buffer that the top
-keeps for it, sends a beat only against a credit, and gets one back for every
-``psum_credit`` pulse.
+credit count that is set to 4 by reset, the depth of the result buffer that
+the top keeps for it. It sends a beat only against a credit and gets one back
+for every ``psum_credit`` pulse, which it can spend two cycles after the
+pulse. ``cfg_start`` clears the partition's weight and pass state but leaves
+the credit count, which is back at 4 whenever the engine is idle. The top
+sends ``cfg_start`` only while the engine is idle.

@@ -154,8 +154,7 @@ register is full and a credit is free, and ``psum_valid`` is high in the next
 cycle.
 
 ``cfg_start`` clears the FIFO pointers, the pass counters, the stage flags,
-the drain and psum full flags and the ``wt_credit`` tracking. The psum
-credits are not reset by it.
+the drain and psum full flags and the ``wt_credit`` tracking.
 
 Bank conflicts and group slip
 -----------------------------
