@@ -21,8 +21,8 @@ last column names the test or run that covers it.
        group runs 3 cycles behind the first. Eight credits against a loop of
        10 cycles hold the stream to 0.8 beats a cycle (51.2 MACs).
      - high
-     - The FIFO depth covers forward latency, return latency, G - 1 cycles
-       of slip and one more, at least 12 at G = 4. The depth is 16, and the
+     - The FIFO depth covers forward latency, return latency and G - 1
+       cycles of slip, 7 + G cycles as built (R18). The depth is 16, and the
        model contains the loop.
      - Workload run (``layer_cycles`` goal), model cycle count against RTL
    * - R2
@@ -100,8 +100,7 @@ last column names the test or run that covers it.
        halved the throughput bar.
      - medium
      - The goal divides the fixed 1,048,576 multiplies of the workload layer
-       by the measured cycles and requires 54. It is locked again if G moves
-       from 4.
+       by the measured cycles and requires 54, a figure set for G = 4 (R17).
      - Goals check of the top
    * - R11
      - The cell ceilings of 44,000 and 23,000 pass a design three times the
@@ -152,6 +151,39 @@ last column names the test or run that covers it.
        returns a credit when it frees a buffer entry, and 4 entries cover the
        round trip.
      - Stall runs with long low ``res_ready`` spans at K = 32 and K = 512
+   * - R17
+     - At G = 4 the trial synthesis gave 29,298 cells a partition and 10,168
+       at the top, about 127,000 in all, 27% above the planned 100,000.
+     - medium
+     - ``LANE_GROUPS`` is 3, about 94,000 cells. The workload then takes
+       22,609 cycles (46.38 MACs a cycle), which meets the required 13.5 G
+       (40.5) but not the locked bar of 54. The bar stays open until it is
+       locked again for G = 3.
+     - Workload run (``layer_cycles``), goals check of the top
+   * - R18
+     - The credit loop table counted the top's credit counter and the
+       ``w_ready`` register in separate cycles, 12 cycles at G = 4. Both load
+       at the same edge, so the loop is one cycle shorter.
+     - low
+     - The loop is 7 + G cycles, 10 at G = 3. The depth of 16 is unchanged.
+     - Exact counts of the unstalled stall layers, model count against RTL
+   * - R19
+     - The plan had ``mbist`` time the BIST paths, but the collar's compare
+       registers also take the macro read data in ``func``, where no
+       exception covers them.
+     - low
+     - Not changed. The compare paths are closed at 943 ps in both modes,
+       which holds while they meet it without an exception.
+     - Timing checks of the partition in ``func`` and ``mbist``
+   * - R20
+     - The plan listed one result register at the top port. With a spare
+       stage behind it loaded under ``res_ready``, the input port drove the
+       256 load enables of the spare directly.
+     - low
+     - The spare loads whenever it is empty, so ``res_ready`` steers only
+       the head register and the spare's enables come from a flop. The
+       specification lists both stages.
+     - Held layers of the stall runs (39 beats at K = 24 and 417 at K = 512)
 
 Any later change to the architecture is reviewed in the same way, and its
 findings are added to this table.
