@@ -9,36 +9,22 @@ and feed it a core clock and a half-rate AXI clock. The ports and registers
 are given in the Musala-GEMV interface, and the design behind them in the
 Musala-GEMV specification.
 
-What you receive
-----------------
+The design is built with ``LANE_GROUPS`` = 3, which CONFIG reports in bits
+3:0. Every width below is for that value.
 
-The Makefile builds every view from a clean checkout with the installed
-tools. Built views land under ``build/``, which is not part of the
-repository. Views that are written by hand are committed.
+Streams
+-------
 
-============================== ============================================
-view                           where
-============================== ============================================
-GDS and final database         ``build/LEVEL/results/asap7/LEVEL/base/``
-                               after ``make LEVEL-final``
-LEF abstract, Liberty model,   ``build/handoff/LEVEL/``, built by the
-netlist and SPEF               Makefile from the final database
-SDC of each mode               committed in ``constraints/``, one file for
-                               each level and mode (``func``, ``shift``,
-                               ``mbist``)
-partition budgets              the SDC of ``gemv_part``, committed in
-                               ``constraints/``
-pin plan                       committed as the pin scripts in
-                               ``flow/gemv_part/`` and ``flow/gemv_top/``,
-                               and in the LEF abstract of each level
-test maps                      ``build/handoff/LEVEL/``, written when the
-                               chains are stitched
-sign-off limits                committed in ``signoff/``
-============================== ============================================
+``w_data`` is 480 bits wide and carries 24 lane slots of 20 bits. Slot
+L = 6p + 2g + r feeds lane r of group g in partition p, so partition p takes
+``w_data[120p+119:120p]``. ``act_data`` is one 64-bit activation word, and
+``res_data`` carries eight INT32 rows in 256 bits, partition p's two rows in
+``res_data[64p+63:64p]``.
 
-LEVEL is ``gemv_part`` or ``gemv_top``. The netlist of ``gemv_top`` refers to
-``gemv_part`` by name, so you need the views of both levels for flat timing
-and LVS.
+A layer of K columns takes K / 8 activation beats, then R / 8 passes of 2S
+weight beats each, where S = ceil(K / 24). Slots past the end of a row carry
+padding that the engine ignores. The engine takes one weight beat a cycle
+while the result stream keeps pace.
 
 Clocks
 ------
@@ -63,8 +49,7 @@ drive both from any source and release them in any order, because each is
 sampled by a two-flop synchronizer in its own domain. Each reset must be held
 low for its minimum length, which is given in the Resets section of the
 Musala-GEMV interface. A shorter pulse can leave the two domains in
-disagreement. What a reset of one domain alone does is given in the same
-section.
+disagreement.
 
 Port budgets
 ------------
@@ -90,19 +75,28 @@ larger, the budgets must be checked again with your figures.
 Outline and pins
 ----------------
 
-The outline is a rectangle less its northeast corner. The notch is reserved
-for the NPU's local-memory controller, and nothing of Musala-GEMV is placed
-or routed there.
+The die is a polygon of six vertices, a rectangle less its northeast corner.
+The notch is reserved for the NPU's local-memory controller, and nothing of
+Musala-GEMV is placed or routed there. The outline is computed from the
+partition's abstract. At G = 4 the bounding box was 275.184 x 286.2 um with a
+notch of 29.376 x 125.28 um. At G = 3 the partition is 17.5 um narrower, and
+the Top-level floorplan guide gives the outline as built.
 
-==================================== =====================================
-pins                                 edge
-==================================== =====================================
-weights and activations              inner edges of the notch (south and
-                                     west)
-results                              south edge of the east column
-AXI4-Lite, ``irq``, clocks, resets   east edge
-test pins and scan chain ends        east edge
-==================================== =====================================
+=============================== ========================== ========= =======
+ports                           edge                       layers    count
+=============================== ========================== ========= =======
+``act_*``, ``w_data[255:0]``    notch, west edge           M4, M6    322
+``w_valid``, ``w_ready``,       notch, south edge          M5, M7    226
+``w_data[479:256]``
+``res_*``                       east column, south edge    M5, M7    258
+``clk``, ``aclk``, ``rst_n``,   east edge, at the height   M4        7
+``aresetn``, ``scan_clk``,      of the spine
+``test_mode``, ``scan_en``
+``scan_in``                     east edge, above those     M4, M6    96
+``scan_out``                    east edge, below those     M4, M6    96
+``s_axi_*``, ``irq``            east edge, 30 um below     M4, M6    107
+                                the spine
+=============================== ========================== ========= =======
 
 The block routes signals on M1 to M7. M8 and M9 carry its power grid.
 
@@ -119,11 +113,21 @@ budget.
 Test
 ----
 
-The block has 96 scan chains. Chains 0 to 79 run through the partitions and
-chains 80 to 95 through the top, and none holds more than 300 flops. To
-shift, you hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at
-up to 100 MHz. While ``test_mode`` is high the partitions' reset is held
-inactive. The test maps give the flops of every chain in shift order.
+The block has 96 scan chains, and none holds more than 300 flops.
+
+=============== ============================================================
+chain           flops
+=============== ============================================================
+0 to 79         chain c of partition p is chain 20p + c, 205 or 206 flops
+80              the ``aclk`` flops of the top (the AXI4-Lite registers)
+81 to 95        the ``clk`` flops of the top
+=============== ============================================================
+
+To shift, you hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk``
+at up to 100 MHz. While ``test_mode`` is high the partitions' reset is held
+inactive. Every scan flop inverts, so a chain of odd length returns its input
+inverted. The flops of the reset synchronizers are on no chain. The test maps
+give the flops of every chain in shift order.
 
 Memory BIST runs over AXI4-Lite at core speed, with ``test_mode`` and
 ``scan_en`` low.
@@ -132,16 +136,58 @@ Memory BIST runs over AXI4-Lite at core speed, with ``test_mode`` and
 2. Wait for BIST_DONE in STATUS, or for ``irq`` if it is enabled.
 3. Read BIST_RESULT for each of the 16 macros, and BIST_FAIL in STATUS.
 
-A pass over all 16 macros takes a little more than 2,560 core cycles and
-overwrites the activations, so you load them again before the next layer.
+A pass over all 16 macros takes about 2,570 core cycles from the write
+response to ``irq``. It overwrites the activations, so you load them again
+before the next layer.
+
+Views
+-----
+
+Every view is built by the Makefile from a clean checkout with the installed
+tools, or committed. Built views land under ``build/``, which is not part of
+the repository. LEVEL is ``gemv_part`` or ``gemv_top``.
+
+=============================== ================================================
+view                            where
+=============================== ================================================
+final database, DEF, netlist    ``build/LEVEL/results/asap7/LEVEL/base/``
+and SDC                         (``6_final.odb``, ``6_final.def``,
+                                ``6_final.v``, ``6_final.sdc``) after
+                                ``make LEVEL-final``
+partition LEF and Liberty       ``build/gemv_top/views/`` (``gemv_part.lef``,
+(slow, typical, fast)           ``gemv_part_slow.lib``, ``_typical``,
+                                ``_fast``) after ``make gemv_top-views``
+signed-off netlist and          ``build/signoff/LEVEL/`` (``layout/final.v``,
+parasitics                      ``parasitics/SS.spef``, ``TT``, ``FF``) after a
+                                sign-off run
+test maps                       ``build/LEVEL/LEVEL_scan_map.txt`` with a
+                                summary table beside it, written when the
+                                chains are stitched
+SDC of each mode                committed in ``constraints/``, one file for
+                                each level and mode (``func``, ``shift``,
+                                ``mbist``)
+pin plan                        committed as ``pins.tcl`` in ``flow/LEVEL/``
+sign-off limits                 committed in ``signoff/``
+=============================== ================================================
+
+The netlist of ``gemv_top`` refers to ``gemv_part`` by name, so you need the
+views of both levels for flat timing and LVS.
+
+The Makefile has no hand-off target yet. It builds no LEF abstract or Liberty
+model of ``gemv_top`` itself, and ``make LEVEL-final`` writes no GDS, so the
+GDS that sign-off reads (``6_final.gds`` beside the final database) has no
+target of its own yet.
 
 Known limits
 ------------
 
-* The design is not signed off. Until it is, the views come from a trial
-  netlist and trial runs of the flow.
+* The design is not signed off, and the RTL is not frozen. Until sign-off the
+  views come from trial runs of the flow.
+* The throughput goal of the top's sign-off limits (54 MACs a cycle) was set
+  for four lane groups. At three the workload averages 46.38 MACs a cycle,
+  and the goal remains open until it is set again.
 * The SRAM macros have a typical view only, derated by 10%. Timing, power and
   IR drop figures that involve them are estimates.
 * Only the scan shift is a sign-off mode. Capture on ``scan_clk`` is not
   timed as a mode of its own.
-* The die outline and the spine height are placeholders until RTL freeze.
+* The die outline joins the sign-off limits at RTL freeze.
