@@ -2,9 +2,10 @@ Musala-GEMV design review
 =========================
 
 The plan was reviewed in two rounds, working from the requirements and the
-plan alone. Each finding was shown with a concrete failing case, and its fix
-is part of the Musala-GEMV specification and the Musala-GEMV interface. The
-last column names the test or run that covers it.
+plan alone. Rows R17 to R20 were found later, while the design was built and
+checked. Each finding is shown with a concrete failing case, and its fix is
+part of the Musala-GEMV specification and the Musala-GEMV interface. The last
+column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1

@@ -592,7 +592,7 @@ Verification
 ------------
 
 The self-checking top-level testbench has twelve runs, which are listed in
-its guide. It compares every result beat with its own computation from the
+the Top-level testbench guide. It compares every result beat with its own computation from the
 data formats. The workload run prints ``FIGURE layer_cycles``, and the BIST
 run prints ``FIGURE bist_cycles``. The unstalled layers of the stall runs
 must take exactly the cycle counts of the pipeline above, and the held layers
@@ -606,7 +606,8 @@ command, configured in ``signoff/`` for the partition and for the top. The
 project's own scripts cover the macro slack, the SLVT share, utilization,
 clock skew and latency, the scan chains, a scan shift through every chain, a
 four-state simulation in which no control output is unknown after reset, and
-flat timing across both levels. Each of them fails on a bad input of its own.
+flat timing across both levels, as the Own sign-off checks guide describes.
+Each of them fails on a bad input of its own.
 
 Status
 ------
@@ -619,7 +620,6 @@ workload at G = 3                  22,609 cycles on the RTL, as the model
 throughput goal of the top's       open, the locked bar of 54 MACs a cycle
 sign-off limits                    was set for G = 4 and is not met
 RTL freeze                         not declared
-die outline in the sign-off limits waits for RTL freeze
 ================================== ========================================
 
 The throughput goal stands as an open item. At G = 3 the design meets the
