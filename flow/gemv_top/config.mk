@@ -14,6 +14,11 @@ export PART_LIB ?= $(PART_VIEWS)/gemv_part_slow.lib
 export ADDITIONAL_LEFS = $(PART_LEF)
 export ADDITIONAL_LIBS = $(PART_LIB)
 
+# Corners: repair sees SS and FF, each with its own partition view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/gemv_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/gemv_part_fast.lib
+
 # Synthesis: flat, with the partition as a black box
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v $(PROJECT_ROOT)/rtl/*/*.v))
 export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
@@ -59,12 +64,16 @@ export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
 
-# Place without the timing-driven mode for now.
-# Its rebuffering stops with RSZ-2008 on the port buffer that drives the partitions' scan_en pins, which load over 1 pF each in a view from the placed partition.
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 
 # Let the legalizer reach 70 um, because a repair buffer that lands over the middle of a partition is 62 um from the nearest row
 export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
+
+# Clock tree: balance against the partitions and aclk against clk, then read the SDC again and repair
+export PRE_CTS_TCL = $(GEMV_TOP_DIR)/clock.tcl
+export POST_CTS_TCL = $(GEMV_TOP_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
 
 # Routing: M8 and M9 carry only the grid
 export MIN_ROUTING_LAYER = M2
@@ -72,6 +81,11 @@ export MAX_ROUTING_LAYER = M7
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# GDS: merge the partition's layout where it has one
+PART_GDS = $(wildcard $(PROJECT_ROOT)/build/gemv_part/results/asap7/gemv_part/base/6_final.gds)
+export ADDITIONAL_GDS = $(PART_GDS)
+export GDS_ALLOW_EMPTY = $(if $(PART_GDS),,gemv_part)
 
 # Final report: the drop analysis needs M8 and M9 resistance
 export PRE_FINAL_REPORT_TCL = $(GEMV_TOP_DIR)/rc.tcl

@@ -16,7 +16,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(PART_DB)
 
 # Propagate the partition's own tree where its database has one, so that its latency goes into the arcs
-set ::clock_tree_built [string match *4_cts* [file tail $::env(PART_DB)]]
+set ::clock_tree_built [regexp {^[456]_} [file tail $::env(PART_DB)]]
 
 # Read the partition SDC without its port drivers.
 # write_timing_model would count the clock driver into every arc, which makes hold look better at the top than it is.
@@ -30,8 +30,14 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-source $::env(PROJECT_ROOT)/flow/lib/rc.tcl
-estimate_parasitics -placement
+# Read the extracted parasitics of a final database, and estimate them before that
+set spef [file rootname $::env(PART_DB)].spef
+if {[file exists $spef] && [string match 6_* [file tail $spef]]} {
+  read_spef $spef
+} else {
+  source $::env(PROJECT_ROOT)/flow/lib/rc.tcl
+  estimate_parasitics -placement
+}
 
 # Write the views
 if {$corner eq "slow"} {
