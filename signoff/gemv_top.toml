@@ -6,10 +6,15 @@ patience = 4
 # Clocks of a fixed phase: aclk is clk divided by two in the SoC clock controller
 related_clocks = [["clk", "aclk"]]
 
+# Flow results and partition views; a copy of a run elsewhere can be judged with -D results=... -D views=...
+[vars]
+results = "build/gemv_top/results/asap7/gemv_top/base"
+views = "build/gemv_top/views"
+
 [files]
-synth = "build/gemv_top/results/asap7/gemv_top/base/1_2_yosys.v"
-odb = "build/gemv_top/results/asap7/gemv_top/base/6_final.odb"
-gds = "build/gemv_top/results/asap7/gemv_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -31,9 +36,9 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "gemv_part"
-lef = "build/gemv_top/views/gemv_part.lef"
+lef = "$views/gemv_part.lef"
 gds = "build/gemv_part/results/asap7/gemv_part/base/6_final.gds"
-lib = { slow = "build/gemv_top/views/gemv_part_slow.lib", typical = "build/gemv_top/views/gemv_part_typical.lib", fast = "build/gemv_top/views/gemv_part_fast.lib" }
+lib = { slow = "$views/gemv_part_slow.lib", typical = "$views/gemv_part_typical.lib", fast = "$views/gemv_part_fast.lib" }
 
 # Resets
 [[crossing]]
