@@ -74,7 +74,7 @@ $(1)-route: $(1)-cts
 $(1)-final: $(1)-route
 	$$($(1)_STAGE) --stage final --after route --output $$($(1)_RESULTS)/6_final.odb \
 		--inputs $$($(1)_COMMON) $$(wildcard flow/$(1)/eco.tcl) \
-		-- $$($(1)_ORFS) do-final
+		-- $$($(1)_ORFS) do-final do-gds
 
 # Checks and records on the latest placed database
 $(1)_PLACED = $$(firstword $$(wildcard $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_4_place_resized.odb))
