@@ -49,6 +49,9 @@ set_output_delay {*}$axi -min 0 $axi_out
 # Scan chain ends get a nominal delay here, so that the timer starts and ends paths on them
 set_input_delay -clock clk 0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk 0 [get_ports {scan_out[*]}]
+# Chain 80 holds the aclk flops, so its ends count against aclk, to avoid an unbounded clk to aclk step at its first flop
+set_input_delay -clock aclk 0 [get_ports {scan_in[80]}]
+set_output_delay -clock aclk 0 [get_ports {scan_out[80]}]
 # Scan data moves only in shift, which times these ports against scan_clk
 set_false_path -from [get_ports {scan_in[*]}]
 # Chain outputs toggle with functional data here, and nothing outside samples them

@@ -206,25 +206,32 @@ proc split_clock_gates {limit} {
     }
     set copies [expr {($count + $limit - 1) / $limit}]
     set sinks [lsort -integer -index 2 $sinks]
-    for {set copy 1} {$copy < $copies} {incr copy} {
+    for {set copy 0} {$copy < $copies} {incr copy} {
       set band [lrange $sinks [expr {$copy * $count / $copies}] [expr {($copy + 1) * $count / $copies - 1}]]
-      set clone [odb::dbInst_create $block $master [$inst getName]_split_$copy]
-      foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      set gate $inst
+      if {$copy > 0} {
+        set gate [odb::dbInst_create $block $master [$inst getName]_split_$copy]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gated getName]_split_$copy]
+        [$gate findITerm GCLK] connect $net
       }
-      set net [odb::dbNet_create $block [$gated getName]_split_$copy]
-      [$clone findITerm GCLK] connect $net
       set sum_x 0
       set sum_y 0
       foreach entry $band {
         lassign $entry iterm x y
-        $iterm disconnect
-        $iterm connect $net
+        if {$copy > 0} {
+          $iterm disconnect
+          $iterm connect $net
+        }
         incr sum_x $x
         incr sum_y $y
       }
-      $clone setLocation [expr {$sum_x / [llength $band]}] [expr {$sum_y / [llength $band]}]
-      $clone setPlacementStatus PLACED
+
+      # Place every copy, the original too, in the middle of its own band
+      $gate setLocation [expr {$sum_x / [llength $band]}] [expr {$sum_y / [llength $band]}]
+      $gate setPlacementStatus PLACED
     }
     utl::info FLW 959 "clock: [$inst getName] split into $copies gates of $count registers"
   }

@@ -63,6 +63,7 @@ export SCAN_MAP = $(PROJECT_ROOT)/build/gemv_top/gemv_top_scan_map.txt
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
+export POST_RESIZE_TCL = $(GEMV_TOP_DIR)/place.tcl
 
 export GPL_TIMING_DRIVEN = 1
 
