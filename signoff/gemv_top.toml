@@ -54,5 +54,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis, by the flow's own scripts"
 
+# Register map: no register holds bits 17 to 30, and the slave answers only OKAY or SLVERR
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[17]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]"]
+reason = "the AXI4-Lite registers are at most 17 bits wide apart from the BIST fail flag in bit 31, and both responses are OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb[3]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register has bits above 16, so the interface leaves s_axi_wdata[31:17] and s_axi_wstrb[3] unread"
+
+# Scan chains through the partitions
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan data is held while scan_en is 0 and moves only in shift mode, which times it against scan_clk"
+
 [power]
 mode = "func"
