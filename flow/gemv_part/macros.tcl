@@ -36,12 +36,19 @@ set top_y [expr {(([$core yMax] - $macro_height) / $track) * $track}]
 set west_x [$core xMin]
 set east_x [expr {[$core xMin] + (([$core xMax] - [$core xMin] - $macro_width) / $site) * $site}]
 
+# Leave 0.48 um (ten M4 tracks) between the banks of a stack.
+# The lowest pin of the upper bank (rd_out[0]) lies 48 nm above its edge, and
+# with the banks abutting, detailed routing could not reach it without
+# breaking the spacing to the lower bank's obstruction.
+set gap [expr {10 * $track}]
+set lower_y [expr {$top_y - $macro_height - $gap}]
+
 # West stack mirrored so that both stacks face their pins to the centre
 set plan [list \
   0 $west_x $top_y MY \
-  1 $west_x [expr {$top_y - $macro_height}] MY \
+  1 $west_x $lower_y MY \
   2 $east_x $top_y R0 \
-  3 $east_x [expr {$top_y - $macro_height}] R0]
+  3 $east_x $lower_y R0]
 
 # Place and fix each bank
 foreach {index x y orient} $plan {

@@ -71,10 +71,11 @@ $(1)-route: $(1)-cts
 		--inputs $$($(1)_COMMON) \
 		-- $$($(1)_ORFS) do-route
 
+# ORFS's do-final stops short of the GDS, which sign-off reads
 $(1)-final: $(1)-route
-	$$($(1)_STAGE) --stage final --after route --output $$($(1)_RESULTS)/6_final.odb \
+	$$($(1)_STAGE) --stage final --after route --output $$($(1)_RESULTS)/6_final.gds \
 		--inputs $$($(1)_COMMON) $$(wildcard flow/$(1)/eco.tcl) \
-		-- $$($(1)_ORFS) do-final do-gds
+		-- $$($(1)_ORFS) do-final do-gds do-gds
 
 # Checks and records on the latest placed database
 $(1)_PLACED = $$(firstword $$(wildcard $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_4_place_resized.odb))
