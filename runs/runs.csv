@@ -3,4 +3,12 @@ top_g4_place,gemv_top,place,-52.4,-101.4,11.2,0,,2258,12635,3f0f7b8,LANE_GROUPS 
 top_g3_place,gemv_top,place,20.7,0,,,,1904,11165,30adaa8,LANE_GROUPS 3; views from the partition clock-tree database; ideal clocks
 top_g3_cts_first,gemv_top,cts,-188.6,-1238,9.8,,,,,d737e29,registers at 651 ps SS; 2893 HB hold cells; routed to DRT iteration 3 then stopped
 top_g3_cts,gemv_top,cts,-8.5,-33.1,9.6,,,,,30adaa8,registers at 485 ps SS; partitions within 11 ps; 1283 hold buffers
+part_g3_synth,gemv_part,synth,231.2,0,,,,2880,21121,23d9ece,LANE_GROUPS 3 trial count: 4118 flops and 79 clock gates; SS with no wire load
+part_g3_place,gemv_part,place,92.8,0,,,,3164,20723,23d9ece,SS; ideal clocks; banks of a stack abutting; core 94.82 x 121.50 um
+part_g3_cts,gemv_part,cts,45.5,0,9.4,,,3749,25825,7486708,func at SS and hold at FF in one corner a session; banks tapped from the ungated tree
+part_g3_grt,gemv_part,grt,15.2,0,9.8,0,,3775,26185,7486708,global-route parasitics; detailed route stopped at 2 M4 spacing markers beside the abutting banks
 top_g3_route,gemv_top,route,2.9,0,-89.6,0,0,2395,14577,e8a0eb9,sign-off figures; setup at SS; hold -89.6 ps in shift on 16 own chain inputs; partition GDS missing
+part_g3_place2,gemv_part,place,93.0,0,,,,3162,20716,ea61dd6,SS; ideal clocks; banks of a stack 0.48 um apart
+part_g3_cts2,gemv_part,cts,50.9,0,9.5,,,3740,25717,ea61dd6,func at SS and hold at FF in one corner a session; 4111 hold buffers
+part_g3_grt2,gemv_part,grt,20.1,0,7.3,0,,3775,26197,ea61dd6,global-route parasitics; 482 hold buffers added at global route
+part_g3_final,gemv_part,final,48.9,0,-1.5,0,0,3775,26197,ea61dd6,flow SPEF; hold misses at FF on bank 2 wd_in[62] and two cfg inputs; 44 min detailed route

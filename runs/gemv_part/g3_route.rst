@@ -1,0 +1,91 @@
+Partition at G = 3: routing, final and sign-off
+===============================================
+
+The partition was routed on M2 to M6 and finished to GDS with
+``make gemv_part-final NUM_CORES=7``. The timing figures come from a separate
+session for each corner with the sign-off SDC (test pins held), read with
+global-route estimates or with the flow's extracted ``6_final.spef``.
+
+Abutting banks
+--------------
+
+The first route stopped with two M4 spacing markers, one at each stack, that
+detailed routing could not clear after 20 iterations:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: inst:gen_bank\[3\].u_sram.u_macro net:gen_bank\[2\].u_collar.mem_rdata\[0\]
+           bbox = (79.1640, 80.5440) - (79.1880, 80.5920) on Layer M4
+
+The upper bank's ``rd_out[0]`` lies 48 nm above its lower edge, and the
+banks of a stack abutted, so the pin's M4 access ran into the lower bank's
+obstruction. That run was stopped. ``macros.tcl`` now leaves 0.48 um (ten M4
+tracks) between the banks of a stack, which moves banks 1 and 3 down to
+y = 38.064 um. No row fits in the gap. The floorplan, placement and tree were
+run again, and the second route ended with no marker after 6 iterations in
+44 minutes.
+
+ORFS's ``do-final`` writes no GDS, so the ``final`` target of every level now
+also runs ``do-gds`` and checks for ``6_final.gds``.
+
+Global route
+------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              226457         59242           26.16%             0 /  0 /  0
+   M3              313456        104681           33.40%             0 /  0 /  0
+   Total          1233946        213827           17.33%             0 /  0 /  0
+
+At global route, setup was +20.1 ps at SS and hold +7.3 ps at FF, after the
+flow added 482 hold buffers there. The worst setup path is again
+``gen_group[0].u_ctrl.d_last`` to ``gen_group[2].u_ctrl.ahead[3]``. After
+detailed routing and extraction it gained 29 ps.
+
+Results
+-------
+
+=================================== ============ ============ ============
+figure                              clock tree   global route final
+=================================== ============ ============ ============
+setup WNS, func at SS (ps)          +50.9        +20.1        +48.9
+hold WNS, func at FF (ps)           +9.5         +7.3         -1.5
+global route overflow               none         0            none
+detailed route markers              none         none         0
+cells (no taps or fill)             25,717       26,197       26,197
+standard cell area (um2)            3,740        3,775        3,775
+utilization                         56.8%        57.1%        57.1%
+=================================== ============ ============ ============
+
+The final database holds 31,360 fill and decap cells, 121,981 um of signal
+wire and 240,599 vias. The bank clocks arrive at 325 to
+335 ps at SS against a register median of 307 ps (gated) and 320 ps
+(ungated).
+
+Hold at FF now misses by up to 1.5 ps on three endpoints, which the margin of
+10 ps in the flow did not cover once the wires were extracted:
+
+.. code-block:: text
+
+   gen_bank[2].u_sram.u_macro/wd_in[62] (fakeram_256x64)  258.00  256.45   -1.54 (VIOLATED)
+   cfg_span_q[5]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  208.45  207.07   -1.37 (VIOLATED)
+   cfg_words_q[1]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  209.50  208.46   -1.03 (VIOLATED)
+
+The first is the SRAM's 50 ps hold at bank 2, which is clocked 49 ps after
+the launching ``act_data_q`` register. The other two run from the ``cfg_*``
+ports, whose minimum input delay of 0 counts from the mean clock arrival. The
+fix is a hold repair on the routed database with the extracted parasitics,
+or a larger ``HOLD_SLACK_MARGIN`` and a new tree and route.
+
+Views for the top
+-----------------
+
+``make gemv_top-views gemv_part_PLACED_DB=build/gemv_part/results/asap7/gemv_part/base/6_final.odb``
+writes the LEF and the three Liberty views from the final database, one
+corner a session. The check run wrote them to a folder of its own
+(``GEMV_TOP_VIEWS=build/gemv_part/views``) to leave the top's views alone.
+``scan_en`` now loads 1.26 fF in the slow view.
+
+The layout picture is ``gemv_part_final.png`` beside this record.
