@@ -25,6 +25,12 @@ sdc = ["constraints/gemv_part_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# Unread pins
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the interface gives the partition a test_mode pin, but the top selects scan_clk and holds the partition's rst_n in test mode itself, so no partition logic reads it"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
