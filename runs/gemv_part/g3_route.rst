@@ -89,3 +89,54 @@ corner a session. The check run wrote them to a folder of its own
 ``scan_en`` now loads 1.26 fF in the slow view.
 
 The layout picture is ``gemv_part_final.png`` beside this record.
+
+Sign-off
+--------
+
+``signoff run signoff/gemv_part.toml --out build/signoff/gemv_part --record``
+took 10 minutes on 6 cores and ended in ``SIGNOFF FAIL``. Of 27 checks that
+applied, 22 passed, among them routing, drc, lvs, equiv, rtl, gatesim, sdc,
+constrained, exceptions, clocks, corners, ir and power. Sign-off's own
+extraction gives the same setup slack as the flow's (+48.9 ps).
+
+.. code-block:: text
+
+   fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+   fail slew/func/SS: 37 pins over; worst place2201/A 0.3319 ns (at most 0.32), place2203/A 0.3319 ns (at most 0.32)
+   fail port_buffers: 20 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+   fail hold/func/FF: -0.001545 ns (at least 0), act_data_q[62]$_DFFE_PP_/QN to gen_bank[2].u_sram.u_macro/wd_in[62]
+   fail branches: 82.812 % (at least 90), 106 of 128 covered
+   fail all: 66.667 % (at least 85), 20 of 30 caught
+
+============================ ============================================ ==============
+item                         cause                                        status
+============================ ============================================ ==============
+structure: unread_input      ``test_mode`` has no reader in the partition allowed, passes
+electrical: slew, 3 modes    ``scan_en`` tree, 332 ps against 320 ps      pending
+                             after routing, no slew margin in repair
+electrical: port_buffers     ``scan_out`` on the last flop of each chain  pending
+slack: hold at FF, 2 modes   bank 2 ``wd_in[62]``, -1.5 ps                pending
+coverage: branches           bench, 82.8% against 90%                     pending
+mutants: all                 bench, 66.7% against 85%                     pending
+============================ ============================================ ==============
+
+The unread ``test_mode`` is now listed under ``[[allow]]`` with its reason,
+and ``--only structure`` passes with it. The three flow items need one more run from placement: a slew margin for
+``repair_design``, a buffer between each ``scan_out`` port and its chain's
+last flop after stitching, and a larger hold margin (or a hold repair on the
+routed database). The bench items belong to the top bench.
+
+Own checks
+----------
+
+``make check-own OWN_LEVEL=gemv_part`` on the final database, with sign-off's
+netlist and parasitics:
+
+========================= ==================================================
+check                     result
+========================= ==================================================
+Vt share                  pass, SLVT 8.5% (2,232 cells)
+utilization               57.1% against the 52% start target (reported)
+scan chains               pass, 20 chains, 4,118 flops
+macro slack, func at SS   pass, 171.7 ps into and 116.4 ps out at worst
+========================= ==================================================
