@@ -37,17 +37,26 @@ def used_sources(rtlil, sources):
     modules = set()
     with open(rtlil) as handle:
         for line in handle:
-            match = re.match(r"module \\(\S+)", line)
+            # A module specialised for a parameter is named $paramod\NAME\PARAM=VALUE
+            match = re.match(r"module (?:\\|\$paramod\\)([A-Za-z_][A-Za-z0-9_$]*)", line)
             if match:
                 modules.add(match.group(1))
     used = []
+    headers = set()
     pattern = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)", re.M)
+    include = re.compile(r'^\s*`include\s+"([^"]+)"', re.M)
     for path in sources:
         with open(path, errors="replace") as handle:
-            names = set(pattern.findall(handle.read()))
-        if names & modules:
+            text = handle.read()
+        if set(pattern.findall(text)) & modules:
             used.append(path)
-    return used
+            for name in include.findall(text):
+                header = os.path.join(os.path.dirname(path), name)
+                if os.path.exists(header):
+                    headers.add(header)
+
+    # Hash the headers that the used sources include, such as the size defines
+    return used + sorted(headers)
 
 
 def main():
@@ -80,7 +89,7 @@ def main():
     if os.path.exists(list_path):
         with open(list_path) as handle:
             recorded = [line.strip() for line in handle if line.strip()]
-        if recorded and set(recorded) <= set(sources):
+        if recorded and {path for path in recorded if not path.endswith(".vh")} <= set(sources):
             sources = recorded
 
     if args.after and not os.path.exists(os.path.join(stamps, f"{args.after}.sha256")):
