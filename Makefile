@@ -27,3 +27,30 @@ help:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode
+HANDOFF := $(PROJECT_ROOT)/build/handoff
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+.PHONY: handoff handoff-gemv_part handoff-gemv_top
+handoff: handoff-gemv_part handoff-gemv_top
+
+handoff-gemv_part: gemv_part-final
+	$(call handoff_level,gemv_part,)
+
+handoff-gemv_top: gemv_top-final handoff-gemv_part
+	$(call handoff_level,gemv_top,$(HANDOFF)/gemv_part/gemv_part_slow.lib)
+
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $($(1)_RESULTS)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp constraints/$(1)_*.sdc $(HANDOFF)/$(1)/
+	for corner in slow typical fast; do \
+		HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$(1) \
+		HANDOFF_DB=$($(1)_RESULTS)/6_final.odb HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(1)_func.sdc \
+		HANDOFF_EXTRA_LIBS="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/lib/handoff.tcl \
+			> $(HANDOFF)/$(1)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/handoff_$$corner.log; exit 1; }; \
+		echo "handoff: $(1) $$corner written"; \
+	done
+endef
