@@ -55,26 +55,32 @@ Sign-off passed ``placement`` and ``routing`` (with ``inside``) on it.
 Sign-off
 --------
 
-The whole run (``signoff run signoff/gemv_top.toml``) passed lock, design,
-bench, coverage, mutants, gatesim, size, equiv, rtl, placement, macros, grid,
-routing, parasitics, corners, clocks, sdc, constrained and exceptions.
+The whole run (``signoff run signoff/gemv_top.toml --record``), with the
+register map's constant and unread bits and the scan pass-through listed,
+passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, parasitics, corners,
+clocks, sdc, constrained and exceptions. Its verdict is FAIL, because the
+pending row for ``power`` no longer covers a miss (the row has since been
+removed).
 
 =========== ========= ========================================================
 check       verdict   cause
 =========== ========= ========================================================
-structure   fail      constant and unread AXI bits of the register map, now
-                      listed with their reasons (passes on its own run)
-crossings   fail      scan pass-through into the partitions, now listed as
-                      static in func and mbist (passes on its own run)
-electrical  fail      29 slews over 320 ps at SS (worst 420 ps on an output
+electrical  open      29 slews over 320 ps at SS (worst 420 ps on an output
                       buffer's input), 30 unbuffered own scan ports
-slack       fail      shift hold -89.6 ps at SS on the 16 own chain inputs
-drc, lvs    error     no partition GDS
-power, ir   error     no partition GDS
-levels      error     no partition GDS and no partition run
+slack       open      shift hold -89.6 ps at SS on the 16 own chain inputs
+ir          open      3.84% on VDD and 1.60% on VSS against 1.0%
+drc         open      empty partition cell, and 91 M6.W.2 markers (vertical
+                      M6 wider than 640 nm) in the spine near x 154 to 165 um
+lvs         open      empty partition cell, connections not traced
+levels      open      the partition's own run does not pass yet
 goals       open      the locked rate bar is still for G = 4
-record      error     no row in ``runs/signoff.csv`` before this run
 =========== ========= ========================================================
+
+An earlier whole run, before the register map and the scan pass-through were
+listed, failed ``structure`` on 16 constant outputs and 16 unread inputs and
+``crossings`` on 80 scan paths into the partitions. ``--only
+structure,crossings`` passed once they were listed.
 
 The slews and the shift hold come from the last flow changes. Moving the
 output buffers onto their pins left their inputs on long wires, which the
@@ -98,8 +104,9 @@ Failed, not run or not checked
 
 - The views are from the partition's clock-tree database. The top was not
   redone with the partition's final views, which did not exist in time, so
-  ``levels`` and every check that needs the partition's GDS stay open.
-- The flow's own drop analysis read 2.76% on VDD against the 1.0% limit of
-  the top. Sign-off's ``ir`` did not run.
+  ``levels``, ``drc`` and ``lvs`` stay open.
+- The drop is static and fed at the M9 pins, and the partitions' power is
+  only what their Liberty states, so the drop figures are estimates.
+- The deck ran on 145 of the die's 725 windows.
 - Timing inside the partitions rests on their views. Flat timing across both
   levels (``make check-own-flat-timing``) was not run.
