@@ -36,7 +36,20 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stall_k24 +seed=2",
+      "+test=stall_k512 +seed=3",
+      "+test=refusals +seed=4",
+      "+test=sizes +seed=5",
+      "+test=bist +seed=6",
+      "+test=bist_fault +seed=7 +stuck0=0,0,00,0,1 +stuck1=1,3,ff,63,0 +stuck2=2,1,35,17,1 +stuck3=3,2,80,40,0",
+      "+test=core_reset +seed=8",
+      "+test=axi_reset +seed=9",
+      "+test=both_resets +seed=10",
+      "+test=registers +seed=11",
+      "+test=vectors +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gemv_model.py",
