@@ -139,4 +139,20 @@ Vt share                  pass, SLVT 8.5% (2,232 cells)
 utilization               57.1% against the 52% start target (reported)
 scan chains               pass, 20 chains, 4,118 flops
 macro slack, func at SS   pass, 171.7 ps into and 116.4 ps out at worst
+macro slack, mbist at SS  pass
+clock tree, 9 runs        pass (no limit given), latency 222 to 335 ps at SS,
+                          131 to 200 ps at FF in func
+scan shift                pass, 20 chains of 205 or 206 flops, no wrong bit
+xprop after reset         pass on the RTL, 101 cycles
+flat timing, 9 runs       fail in 5: hold at FF -9.9 ps in func and mbist
+                          (``w_data[401]`` into ``u_wt_ingress``), and in
+                          shift -56 to -86 ps at every corner (``SI`` pins of
+                          ``u_wt_ingress.data_q``); setup passes
 ========================= ==================================================
+
+Every flat miss ends on a register of the top, and the top's netlist and
+parasitics came from its own sign-off run at the time. No flat path inside a
+partition misses.
+
+The skew figures of the clock tree check (198 ps setup at SS in func) take
+the gated branches and the banks together, and no limit is set for them.
