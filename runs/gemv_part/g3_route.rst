@@ -150,9 +150,9 @@ flat timing, 9 runs       fail in 5: hold at FF -9.9 ps in func and mbist
                           ``u_wt_ingress.data_q``); setup passes
 ========================= ==================================================
 
-Every flat miss ends on a register of the top, and the top's netlist and
-parasitics came from its own sign-off run at the time. No flat path inside a
-partition misses.
+The worst flat misses end on registers of the top, and the top's netlist and
+parasitics came from its own sign-off run at the time. The check reports only
+the worst paths, so misses inside the partition are not ruled out by it.
 
 The skew figures of the clock tree check (198 ps setup at SS in func) take
 the gated branches and the banks together, and no limit is set for them.
