@@ -52,17 +52,25 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
+# The scan_en tree gained about 4% of slew from global route to extraction.
+export SLEW_MARGIN = 15
 
 # Scan chains, stitched after global placement
 export SCAN_CHAINS = 20
 export SCAN_CHAIN_MAX = 300
 export SCAN_EDGE = south
 export SCAN_MAP = $(PROJECT_ROOT)/build/gemv_part/gemv_part_scan_map.txt
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Clock tree and routing
 # The same file detaches the banks before the tree and repairs after it.
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Extracted wires took up to 9 ps of hold from the global route estimate, and
+# flat timing at the top reads a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 20
+# The flow times the free scan_en at the functional period, so setup repair
+# unbuffered its tree and left 332 ps of slew on the SE pins after routing.
+export SKIP_BUFFER_REMOVAL = 1
 export SKIP_REPORT_METRICS = 1

@@ -201,6 +201,37 @@ proc flop_output_net {block inst} {
   return $net
 }
 
+# Drive a scan_out port through a buffer of its own
+# The chain is stitched after the flow has buffered the ports, so without it
+# the port hangs on the last flop's output net, which also feeds logic.
+proc buffer_scan_out {block master port net} {
+  set bterm [$block findBTerm "scan_out\[$port\]"]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$port"]
+  set port_net [odb::dbNet_create $block "scan_out\[$port\]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+
+  # Place it inside the core at the pin, for legalization to settle
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Buffer cell for the scan_out ports, none unless the level asks for one
+set out_buffer NULL
+if {[info exists ::env(SCAN_OUT_BUFFER)] && $::env(SCAN_OUT_BUFFER) ne ""} {
+  set out_buffer [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+  if {$out_buffer eq "NULL"} {
+    utl::error FLW 935 "scan: no cell $::env(SCAN_OUT_BUFFER) for the scan_out buffers"
+  }
+}
+
 # Stitch each chain from scan_in[c] to scan_out[c]
 set map [open $::env(SCAN_MAP) w]
 puts $map "# chain, position, flop; every SDFH inverts, QN = !SI while shifting"
@@ -225,7 +256,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr position
   }
   release_port_net $block "scan_out\[$port\]"
-  [$block findBTerm "scan_out\[$port\]"] connect $previous
+  if {$out_buffer eq "NULL"} {
+    [$block findBTerm "scan_out\[$port\]"] connect $previous
+  } else {
+    buffer_scan_out $block $out_buffer $port $previous
+  }
   lappend lengths [llength $members]
 }
 close $map
