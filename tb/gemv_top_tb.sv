@@ -868,6 +868,9 @@ module gemv_top_tb;
     logic [31:0] bist_expected [0:15];
     longint      bist_cycles = 0;
 
+    // 2,565 cycles from bist_start to bist_done, one edge to the AXI domain
+    localparam integer BIST_MIN_CYCLES = 2566;
+
     // Read the stuck-bit plusargs the SRAM model also reads
     task automatic expect_bist_faults();
         string  entry;
@@ -1182,6 +1185,14 @@ module gemv_top_tb;
             $display("FIGURE bist_cycles %0d", bist_cycles);
             if (bist_cycles > 4000)
                 fail($sformatf("BIST took %0d cycles, above 4000", bist_cycles));
+
+            // Hold the pass to its full length. The response to BIST_START is
+            // given at a2, no later than the bist_start spine register loads,
+            // and the response and irq are sampled alike, so the count starts
+            // no later than the partition's own. The AXI domain samples
+            // bist_done at least one edge after it rises.
+            if (bist_cycles < BIST_MIN_CYCLES)
+                fail($sformatf("BIST took %0d cycles, below %0d for a full March C- pass", bist_cycles, BIST_MIN_CYCLES));
             status_check(BIST_DONE | START_BUSY);
             for (m = 0; m < 16; m = m + 1)
                 read_check(BIST_RESULT + 4 * m, 32'h0, 32'hFFFF_FFFF, OKAY);
@@ -1240,6 +1251,9 @@ module gemv_top_tb;
         integer taken_after;
         integer refused_by_reset;
         integer answered_slverr;
+        integer low_run;
+        integer held;
+        integer abandoned;
         logic [1:0] response;
         taken_after = 0;
         refused_by_reset = 0;
@@ -1340,11 +1354,48 @@ module gemv_top_tb;
         end
         $display("%s: START cut by a core reset at 16 offsets, %0d answered SLVERR, %0d ran after the reset, %0d did not run", test_name, answered_slverr, taken_after, refused_by_reset);
 
+        // Back up results until every psum register and buffer is full
+        set_stalls(0, 0, 0, 0, 1);
+        prepare_layer(24, 512);
+        res_blocked = 1'b1;
+        set_irq(IRQ_ANY);
+        start_layer();
+        low_run = 0;
+        while (low_run < 100) begin
+            @(posedge clk);
+            low_run = (act_taken == lay_words && !w_ready) ? low_run + 1 : 0;
+        end
+        if (wt_taken != held_beats())
+            fail($sformatf("%0d weight beats taken with res_ready low before the core reset, expected %0d", wt_taken, held_beats()));
+        held = wt_taken;
+        abandoned = abandon_count;
+
+        // Reset the core alone with the results still held
+        @(posedge clk);
+        core_reset(8);
+        res_blocked = 1'b0;
+        feed_on = 1'b0;
+        clk_cycles(4);
+        if (abandon_count != abandoned + 1)
+            fail("the held layer was not abandoned by the core reset");
+        clk_cycles(100);
+        status_check(CORE_RESET);
+        write_check(STATUS, CORE_RESET, OKAY);
+        set_irq(IRQ_LOW);
+        status_check(32'h0);
+        $display("%s: core reset taken with %0d weight beats held, no result beat after it", test_name, held);
+
         // Run a complete layer with new activations
         set_stalls(5, 5, 10, 2, 100);
         set_irq(IRQ_DONE);
         run_layer(64, 64);
         set_irq(IRQ_LOW);
+
+        // Watch for a stale result beat after the last one
+        clk_cycles(200);
+        if (res_taken != lay_passes)
+            fail($sformatf("%0d result beats taken in the last layer, expected %0d", res_taken, lay_passes));
+        $display("%s: no result beat after the layer", test_name);
     endtask
 
     task automatic test_axi_reset();
