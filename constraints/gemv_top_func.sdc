@@ -47,15 +47,14 @@ set_output_delay {*}$axi -max 850 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
 # Scan chain ends get a nominal delay here, so that the timer starts and ends paths on them
-set_input_delay -clock clk 0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk 0 [get_ports {scan_out[*]}]
 # Chain 80 holds the aclk flops, so its ends count against aclk, to avoid an unbounded clk to aclk step at its first flop
-set_input_delay -clock aclk 0 [get_ports {scan_in[80]}]
 set_output_delay -clock aclk 0 [get_ports {scan_out[80]}]
-# Time hold on the inputs of the top's own chains 80 to 95 while the flow runs, so that its hold repair gives them the delay that shift needs.
-# They get 25 ps below the other ports' minimum, because shift reaches the same flops through scan_clk's own input.
 set shift_only_in [get_ports {scan_in[*]}]
-if {[info exists ::env(GEMV_TEST_PINS_FREE)]} {
+if {![info exists ::env(GEMV_TEST_PINS_FREE)]} {
+  set_input_delay -clock clk 0 [get_ports {scan_in[*]}]
+  set_input_delay -clock aclk 0 [get_ports {scan_in[80]}]
+} else {
   set through_chain_in {}
   for {set chain 0} {$chain < 80} {incr chain} {
     lappend through_chain_in "scan_in\[$chain\]"
@@ -64,11 +63,18 @@ if {[info exists ::env(GEMV_TEST_PINS_FREE)]} {
   for {set chain 81} {$chain < 96} {incr chain} {
     lappend own_chain_in "scan_in\[$chain\]"
   }
+  set_input_delay -clock clk 0 [get_ports $through_chain_in]
+  set shift_only_in [get_ports $through_chain_in]
+
+  # Time hold on the own chain inputs while the flow runs, so that its hold repair gives them the delay that shift needs.
+  # They get 25 ps below the other ports' minimum, because shift reaches the same flops through scan_clk's own input.
+  # Their delays count from the mean arrival only, because the SDC is read twice and OpenSTA can't replace a delay with a reference pin.
+  set_input_delay {*}$core -max 0 [get_ports $own_chain_in]
   set_input_delay {*}$core -min -25 [get_ports $own_chain_in]
+  set_input_delay {*}$axi -max 0 [get_ports {scan_in[80]}]
   set_input_delay {*}$axi -min -25 [get_ports {scan_in[80]}]
   # Shift data has a whole scan_clk period to settle, so func times no setup on the own chain inputs
   set_false_path -setup -from [get_ports [concat $own_chain_in {scan_in[80]}]]
-  set shift_only_in [get_ports $through_chain_in]
 }
 # Scan data moves only in shift, which times these ports against scan_clk
 set_false_path -from $shift_only_in
