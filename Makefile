@@ -54,3 +54,19 @@ define handoff_level
 		echo "handoff: $(1) $$corner written"; \
 	done
 endef
+
+# Whole sign-off: both levels from RTL to GDS, the sign-off command and the own checks.
+# Every step runs, and the target fails at the end if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gemv_part-final
+	$(MAKE) --no-print-directory gemv_top-views gemv_top-final
+	status=0; \
+	signoff run signoff/gemv_part.toml --out build/signoff/gemv_part || status=1; \
+	$(MAKE) --no-print-directory check-own OWN_LEVEL=gemv_part || status=1; \
+	signoff run signoff/gemv_top.toml --out build/signoff/gemv_top || status=1; \
+	$(MAKE) --no-print-directory check-own OWN_LEVEL=gemv_top || status=1; \
+	$(MAKE) --no-print-directory check-own-flat-timing || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	echo "signoff: make signoff ends with status $$status"; \
+	exit $$status
