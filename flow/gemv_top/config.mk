@@ -86,7 +86,8 @@ export SKIP_REPORT_METRICS = 1
 # GDS: merge the partition's layout where it has one
 PART_GDS = $(wildcard $(PROJECT_ROOT)/build/gemv_part/results/asap7/gemv_part/base/6_final.gds)
 export ADDITIONAL_GDS = $(PART_GDS)
-export GDS_ALLOW_EMPTY = $(if $(PART_GDS),,gemv_part)
+# The kit has no fakeram layout, so its cell stays empty inside the partition's GDS as in the partition's own flow
+export GDS_ALLOW_EMPTY = $(if $(PART_GDS),fakeram.*,gemv_part|fakeram.*)
 
 # Final report: the drop analysis needs M8 and M9 resistance
 export PRE_FINAL_REPORT_TCL = $(GEMV_TOP_DIR)/rc.tcl
