@@ -103,13 +103,42 @@ Sign-off
 --------
 
 The whole run (``signoff run signoff/gemv_top.toml --out
-build/signoff/gemv_top``) was started on the new GDS and had not finished
-when this record was written, so no check is judged here. The rows of the
-pending list say which items the run must confirm: the slews behind the port
-buffers, the buffered scan ports and the shift hold, which the flow changes
-address, and ``drc`` and ``lvs``, which can now see the partition's layout.
-``ir`` and ``goals`` are unchanged. ``levels`` stays open, because the
-partition's own whole run on its final GDS says FAIL.
+build/signoff/gemv_top``) on the new GDS found the layout functionally wrong.
+The lines below are the tool's, and drc had not ended when this record was
+written.
+
+.. code-block:: text
+
+   FAIL  structure  loop: (scan_port_out81), (scan_port_out95)
+                    undriven: hold3933.A, hold3935.A, ... and 11 more
+                    drivers: scan_in[80], scan_in[81], ... and 13 more
+   FAIL  equiv      outputs: 1 of 301 outputs differ: res_data[249]
+                    registers: 1 of 3524 differ: u_wt_ingress.spine_data[186]
+   FAIL  gatesim    final/test=workload: result beat 0 ... expected ... (cycle 207)
+   FAIL  slack      setup/func/SS: -25.3 ps, res_ready to _13951__split_2/ENA
+                    hold/func/FF: -0.6 ps, gen_buffer[3].entry[2][57] to spare_data[189]/SI
+   FAIL  clocks     slew/func/TT: 191.85 ps, u_result_buffer.spare_data[187]/CLK
+   FAIL  electrical slew/func/SS: 7 pins over, worst place2853/A 385 ps
+   PASS  routing, placement, grid, macros, crossings, constrained, sdc,
+         exceptions, parasitics, corners, coverage, mutants, bench, design, size
+
+The loops, the undriven hold buffer inputs and the scan inputs with two
+drivers all sit on the nets of the own scan ports, which the placement hook
+had cut and rejoined through new buffers. The hook's port buffers are
+withdrawn from ``place.tcl``, so the scripts again build the top as in the
+route run before (runs/gemv_top/g3_route.rst), in which equiv, rtl and
+gatesim passed. The mismatch at ``u_wt_ingress.spine_data[186]`` was not
+traced to its cause in this session, and the next run must show whether it
+goes with the hook.
+
+======================== ======================= =========================
+item                     route run before        this run
+======================== ======================= =========================
+equiv, rtl, gatesim      pass                    fail
+setup at SS              +2.9 ps                 -25.3 ps
+electrical slew at SS    29 pins, 420 ps         7 pins, 385 ps
+own scan port buffers    30 missing              inserted, with loops
+======================== ======================= =========================
 
 Failed, not run or not checked
 ------------------------------
