@@ -16,3 +16,4 @@ part_g3_signoff,gemv_part,signoff,48.9,0,-1.5,,0,3775,26197,ea61dd6,SIGNOFF FAIL
 part_g3_grt3,gemv_part,grt,9.5,0,15.6,0,,3994,29212,9e103d2,sign-off SDC one corner a session; no slew or cap over at SS; hold margin 20 ps; 397 hold buffers at global route; scan_out buffered
 top_g3_final_views,gemv_top,route,-8.9,-22.1,10.0,0,0,,,3e33963,partition views from its 6_final.odb; global-route repair figures; own scan ports buffered; hold on scan_in[80..95] in the flow; sign-off not finished
 top_g3_final_views_signoff,gemv_top,signoff,-25.3,-109.1,-0.6,0,,,,48dc07c,SIGNOFF FAIL: own scan port buffers broke the netlist (loops; equiv and gatesim fail); hook withdrawn; drc not finished
+part_g3_route3,gemv_part,route,,,,0,61,,,9e103d2,stopped in detailed route iteration 4 after 48 min; 61 markers after iteration 3; no final or sign-off from these settings

@@ -77,3 +77,56 @@ No pin exceeded its slew or capacitance limit at SS. The clock tree step
 inserted 2,877 hold buffers (4,111 before) and global route 397 (482 before).
 The worst setup path is still ``gen_group[2].u_ctrl.ahead[4]`` in the group
 controllers, 10.6 ps worse than before.
+
+The larger hold margin costs cells. The clock tree step grew the netlist from
+20,737 to 28,814 cells (25,717 before), nearly all of it buffers on the scan
+inputs, and global route ended at 29,212 cells and 59.1% utilization.
+
+=================================== ============ ============
+figure at global route              before       after
+=================================== ============ ============
+setup WNS, func at SS (ps)          +20.1        +9.5
+hold WNS, func at FF (ps)           +7.3         +15.6
+pins over the slew limit at SS      20           0
+``scan_out`` ports on a buffer      0 of 20      20 of 20
+global route overflow               0            0
+cells (no taps or fill)             26,197       29,212
+standard cell area (um2)            3,775        3,994
+utilization                         57.1%        59.1%
+=================================== ============ ============
+
+Detailed routing
+----------------
+
+Detailed routing was stopped in its fourth iteration, after 48 minutes, to
+keep to the time set for this run. It was slower than before (13.2 and
+15.6 minutes for the first two iterations, against 10.1 and 13.4), as the
+netlist had 3,000 more cells:
+
+================ ============ ============
+iteration        markers now  markers before
+================ ============ ============
+0                6,814        7,047
+1                963          898
+2                713          660
+3                61           13
+================ ============ ============
+
+Not run or not checked
+----------------------
+
+* The route was not finished, so there is no final database, extraction, GDS
+  or layout picture from these settings. ``6_final.odb``, ``6_final.gds`` and
+  ``gemv_part_final.png`` are still those of the earlier run, while
+  ``4_cts.odb`` and ``5_1_grt.odb`` in the same results folder come from this
+  one. Do not write the top's views from that folder until the route is done.
+* The whole sign-off was not run again, so the slew, ``port_buffers`` and
+  hold rows stay open. The fixes are shown only at global route.
+* ``make check-own OWN_LEVEL=gemv_part`` was not run, because it reads the
+  final database and sign-off's netlist and parasitics.
+* Whether 61 markers after the third iteration clear as easily as the 13 of
+  the earlier run is not known.
+* Because ``SKIP_BUFFER_REMOVAL`` entered the settings during the run, the
+  stamps from synthesis to clock tree do not match the settings, and the next
+  ``make gemv_part-final NUM_CORES=7`` starts again from synthesis (about
+  15 minutes before detailed routing, which takes about 50).
