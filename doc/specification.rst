@@ -513,8 +513,8 @@ the top's main placement region. Every horizontal top-level wire to a
 partition runs in it, because over a partition the top has only M7, which is
 vertical.
 
-The figures below were derived at G = 4, with 1,250 nets across the east end
-of the spine. At G = 3 about 1,050 cross there.
+The spine height was derived at G = 4, with 1,250 nets across the east end
+of the spine. At G = 3 about 1,050 cross there, and the height is kept.
 
 =============================== ===================================================
 figure                          value
@@ -524,12 +524,46 @@ spine height                    35.64 um, 1,250 nets at 0.55 of 64.2 tracks per 
 routing channel (notch side)    10.368 um
 east column                     29.376 um, set by the pin slots on the notch's south
                                 edge
-die bounding box at G = 4       275.184 x 286.2 um
-notch at G = 4                  29.376 x 125.28 um
 partition routing layers        M1 to M6
 top routing layers              up to M7
 top power grid                  M8 and M9
 =============================== ===================================================
+
+Die outline
+~~~~~~~~~~~
+
+The outline is derived from the partition's block size and the widths above.
+The partition's core takes its 3,180 um2 of cells and 2,809 um2 of macros at
+52%, and the block adds 1.08 um on each side, which gives W = 96.984 um and
+H = 123.66 um. The partitions stand 1.728 um from the west edge and 1.62 um
+from the south and north edges. The east pair starts on the 1.728 um site grid
+at least 3.456 um beyond the west pair, and the north pair starts on the
+0.54 um row grid above the spine.
+
+.. code-block:: text
+
+   die width   = 1.728 + snap(W + 3.456, 1.728) + W + 10.368 + 29.376
+   die height  = 1.62 + H + 35.64 + H + 1.62
+   notch       = 29.376 wide, from the spine's top edge to the die's top edge
+
+=============================== ===================================================
+figure                          value at G = 3
+=============================== ===================================================
+partition block                 96.984 x 123.66 um
+die bounding box                240.408 x 286.2 um
+notch                           29.376 x 125.28 um
+die area                        65,125 um2
+four partitions                 47,972 um2
+area left to the top            17,152 um2
+top cells at synthesis          9,652 cells, 1,497 um2
+top cells once routed           14,577 cells, 2,395 um2 (14% of the area left),
+                                run top_g3_route
+=============================== ===================================================
+
+The top's own logic needs about 4,600 um2 at 52% once routed, so it does not
+set the outline. The spine's routing and the pin slots of the column do.
+``flow/gemv_top/outline.tcl`` computes the same figures from the partition's
+LEF.
 
 ``act_*`` and ``w_data[255:0]`` enter on the notch's west edge, and the
 routing channel carries them down to the spine. ``w_valid``, ``w_ready`` and
@@ -619,10 +653,22 @@ workload at G = 3                  22,609 cycles on the RTL, as the model
                                    predicts, 46.38 MACs a cycle
 throughput goal of the top's       open, the locked bar of 54 MACs a cycle
 sign-off limits                    was set for G = 4 and is not met
-RTL freeze                         not declared
+RTL freeze                         declared
+coverage, RTL                      at least 90% of lines and branches at
+                                   both levels, with no exclusions, checked
+                                   on every landing
 ================================== ========================================
 
 The throughput goal stands as an open item. At G = 3 the design meets the
 required average of 13.5 G (40.5 MACs a cycle), and the bar must be locked
-again for G = 3 before the top can be signed off. At freeze the die outline
-joins the sign-off limits and coverage joins the checks run on every landing.
+again for G = 3 before the top can be signed off.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen. A change to ``rtl/`` now needs a reason from a sign-off
+report, a review finding or a failing test, and its commit names that reason.
+Coverage is part of the checks run on every landing from the freeze on. The
+die outline of the section above belongs to the frozen design. The top's
+locked sign-off limits do not hold it yet, so it stands as an open item until
+they are locked again.

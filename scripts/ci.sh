@@ -43,11 +43,11 @@ finish() {
     done
 }
 
-# Function checks of the top, with mutants
-start top_function signoff run signoff/gemv_top.toml --only lock,design,bench,mutants --out "$out/signoff_top_function"
+# Function checks of the top, with mutants and coverage
+start top_function signoff run signoff/gemv_top.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_top_function"
 
 # Function checks of the partition, tested where it stands
-start part_function signoff run signoff/gemv_part.toml --only lock,design,bench --out "$out/signoff_part_function"
+start part_function signoff run signoff/gemv_part.toml --only lock,design,bench,coverage --out "$out/signoff_part_function"
 
 # Partition through global placement, its early sign-off and floorplan check, then the top
 start flow bash -c "make ci-flow && \
