@@ -55,6 +55,9 @@ define handoff_level
 	done
 endef
 
+# Power and static drop in mbist, with the BIST run's activity
+MBIST_POWER = --only power,ir -D power_mode=mbist -D power_run=test=bist,seed=6
+
 # Whole sign-off: both levels from RTL to GDS, the sign-off command and the own checks.
 # Every step runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
@@ -63,8 +66,10 @@ signoff:
 	$(MAKE) --no-print-directory gemv_top-views gemv_top-final
 	status=0; \
 	signoff run signoff/gemv_part.toml --out build/signoff/gemv_part || status=1; \
+	signoff run signoff/gemv_part.toml $(MBIST_POWER) --out build/signoff/gemv_part_mbist || status=1; \
 	$(MAKE) --no-print-directory check-own OWN_LEVEL=gemv_part || status=1; \
 	signoff run signoff/gemv_top.toml --out build/signoff/gemv_top || status=1; \
+	signoff run signoff/gemv_top.toml $(MBIST_POWER) --out build/signoff/gemv_top_mbist || status=1; \
 	$(MAKE) --no-print-directory check-own OWN_LEVEL=gemv_top || status=1; \
 	$(MAKE) --no-print-directory check-own-flat-timing || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

@@ -2,6 +2,10 @@
 include = "signoff/gemv_part.limits.toml"
 design = "designs/gemv_part.json"
 
+[vars]
+power_mode = "func"
+power_run = "test=workload,seed=1"
+
 [files]
 synth = "build/gemv_part/results/asap7/gemv_part/base/1_2_yosys.v"
 odb = "build/gemv_part/results/asap7/gemv_part/base/6_final.odb"
@@ -55,5 +59,8 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
+# Power and drop in func by default. The mbist variant takes the BIST run's activity:
+# -D power_mode=mbist -D power_run=test=bist,seed=6 --only power,ir
 [power]
-mode = "func"
+mode = "$power_mode"
+workload = "$power_run"

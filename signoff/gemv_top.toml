@@ -9,6 +9,8 @@ related_clocks = [["clk", "aclk"]]
 # Flow results and partition views; a copy of a run elsewhere can be judged with -D results=... -D views=...
 [vars]
 results = "build/gemv_top/results/asap7/gemv_top/base"
+power_mode = "func"
+power_run = "test=workload,seed=1"
 views = "build/gemv_top/views"
 
 [files]
@@ -73,5 +75,8 @@ to = ["u_part*.scan_in"]
 modes = ["func", "mbist"]
 reason = "scan data is held while scan_en is 0 and moves only in shift mode, which times it against scan_clk"
 
+# Power and drop in func by default. The mbist variant takes the BIST run's activity:
+# -D power_mode=mbist -D power_run=test=bist,seed=6 --only power,ir
 [power]
-mode = "func"
+mode = "$power_mode"
+workload = "$power_run"

@@ -74,7 +74,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
 export PRE_CTS_TCL = $(GEMV_TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(GEMV_TOP_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold margin of 20 ps, because flat timing across both levels read the top's port registers 10 ps worse than the top's own run
+export HOLD_SLACK_MARGIN = 20
 
 # Routing: M8 and M9 carry only the grid
 export MIN_ROUTING_LAYER = M2

@@ -27,3 +27,7 @@ proc pull_port_buffers {} {
 }
 
 pull_port_buffers
+
+# Repair slew and load again, because a moved buffer can leave a long net behind it
+estimate_parasitics -placement
+repair_design
