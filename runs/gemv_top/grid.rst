@@ -68,9 +68,9 @@ figure, set with ``set_pdnsim_inst_power``, and the top's cells draw what
 M9 were run twice, once at the flow's values from ``rc.tcl`` (0.336 and
 0.356 ohm a square) and once at the 0.401 ohm a square that sign-off uses
 (closing notes of the sign-off tool, section "asap7, at 20,000 cells and
-more"). A third run, at sign-off's M8 and M9 values, took the top's cell power
-from an earlier sign-off power table of the workload, which names 28,164 of the present instances
-(11.9 mW in all). The old grid read 3.67% on VDD in that run, at the hold
+more"). A third run, at sign-off's M8 and M9 values, took the top's cell
+power from an earlier sign-off power table of the workload, which names
+28,164 of the present instances (11.9 mW in all). The old grid read 3.67% on VDD in that run, at the hold
 buffers on the east edge, close to the 3.84% of sign-off.
 
 .. code-block:: text
@@ -118,8 +118,8 @@ drc``) found 88 M6.W.2 markers in its 145 windows. Every one of them is the
 M6 landing of an M5 to M8 via stack, 0.05 um wide and 1.58 um tall, where a
 0.12 um M5 strap crosses a 1.6 um M8 strap, for example at (164.36, 135.54).
 The markers lie in the spine, the east column and the routing channel,
-wherever the sampled windows met such a crossing. Partition pins, the M7 straps and signal routing
-have none.
+wherever the sampled windows met such a crossing. Partition pins, the M7
+straps and signal routing have none.
 
 .. code-block:: text
 
