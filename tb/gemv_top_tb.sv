@@ -1002,15 +1002,11 @@ module gemv_top_tb;
         set_irq(IRQ_LOW);
     endtask
 
-    task automatic test_stalls(input integer k, input integer r, input integer layers);
-        integer n;
-        integer low_run;
+    // Take one weight beat a cycle when nothing stalls
+    task automatic unstalled_layer(input integer k, input integer r);
         longint layer_cycles;
-        write_check(IRQ_ENABLE, DONE, OKAY);
-
-        // Take one weight beat a cycle when nothing stalls
         set_stalls(0, 0, 0, 0, 1);
-        prepare_layer(k, r / 2);
+        prepare_layer(k, r);
         set_irq(IRQ_DONE);
         start_layer();
         finish_layer(32'h0);
@@ -1018,9 +1014,13 @@ module gemv_top_tb;
         $display("%s: unstalled layer took %0d cycles for %0d beats, expected %0d", test_name, layer_cycles, lay_words + lay_beats, unstalled_cycles());
         if (layer_cycles != unstalled_cycles())
             fail($sformatf("unstalled layer took %0d cycles, expected %0d (%0d beats, slip %0d)", layer_cycles, unstalled_cycles(), lay_words + lay_beats, start_slip()));
+    endtask
 
-        // Hold res_ready low until w_ready stays low, then count what was stored
-        prepare_layer(k, r / 4);
+    // Hold res_ready low until w_ready stays low, then count what was stored
+    task automatic held_layer(input integer k, input integer r);
+        integer low_run;
+        set_stalls(0, 0, 0, 0, 1);
+        prepare_layer(k, r);
         res_blocked = 1'b1;
         set_irq(IRQ_DONE);
         start_layer();
@@ -1034,6 +1034,13 @@ module gemv_top_tb;
             fail($sformatf("%0d weight beats taken with res_ready low, expected %0d", wt_taken, held_beats()));
         res_blocked = 1'b0;
         finish_layer(32'h0);
+    endtask
+
+    task automatic test_stalls(input integer k, input integer r, input integer layers, input integer slip_k);
+        integer n;
+        write_check(IRQ_ENABLE, DONE, OKAY);
+        unstalled_layer(k, r / 2);
+        held_layer(k, r / 4);
         for (n = 0; n < layers; n = n + 1) begin
             set_stalls(10 + 20 * n, 15 + 20 * n, 25, 8, 300);
             prepare_layer(k, r);
@@ -1042,6 +1049,16 @@ module gemv_top_tb;
             finish_layer(32'h0);
             set_irq(IRQ_LOW);
         end
+
+        // Hold a layer whose first group to stop is served first on its
+        // start bank, so the last pops before the hold come from another group
+        if (slip_k > 0)
+            held_layer(slip_k, 128);
+
+        // Every credit must be back once the engine is idle, so the stalled
+        // layers must leave the same storage and the same exact count.
+        held_layer(k, r / 4);
+        unstalled_layer(k, r / 2);
     endtask
 
     task automatic test_refusals();
@@ -1213,7 +1230,28 @@ module gemv_top_tb;
             run_bist_with_faults();
             $display("%s: faulted macros reported, others passed", test_name);
             run_bist_with_faults();
+            bist_reset_rounds();
+            run_bist_with_faults();
         end
+    endtask
+
+    // March C- writes every word before its first read, so a pass has read
+    // nothing in its first 256 operations and every faulted macro must read 0.
+    // Only the first read after the response lands in the first few cycles of
+    // the pass, so the reads start at macro first.
+    task automatic early_result_check(input longint started, input integer first);
+        integer n;
+        integer m;
+        for (n = 0; n < 16; n = n + 1) begin
+            m = (first + n) % 16;
+            if (bist_expected[m] != 32'h0) begin
+                axi_read(BIST_RESULT + 4 * m);
+                if (last_resp != OKAY || last_rdata != 32'h0)
+                    fail($sformatf("BIST_RESULT[%0d] reads %h %0d cycles into the pass, before any read", m, last_rdata, cycle - started));
+            end
+        end
+        if (cycle - started > 200)
+            fail("reads at the start of the BIST pass took over 200 cycles");
     endtask
 
     task automatic run_bist_with_faults();
@@ -1222,6 +1260,7 @@ module gemv_top_tb;
         set_irq(IRQ_ANY);
         write_check(CTRL, 32'h2, OKAY);
         started = last_bcycle;
+        early_result_check(started, 0);
         while (1) begin
             aclk_cycles(64);
             axi_read(STATUS);
@@ -1244,6 +1283,62 @@ module gemv_top_tb;
         write_check(STATUS, BIST_FAIL, OKAY);
         set_irq(IRQ_LOW);
         status_check(32'h0);
+    endtask
+
+    // Cycles from the BIST_START response by which every stuck bit has been
+    // read: the last first read of a faulty word is operation 1,278 of March C-
+    localparam integer BIST_FAULTS_READ = 1600;
+
+    // Reset the core with failures held, then start a pass after each reset,
+    // each with a different faulted macro read first
+    task automatic bist_reset_rounds();
+        integer faulted [0:15];
+        integer count;
+        integer round;
+        integer n;
+        integer m;
+        longint started;
+        count = 0;
+        for (m = 0; m < 16; m = m + 1)
+            if (bist_expected[m] != 32'h0) begin
+                faulted[count] = m;
+                count = count + 1;
+            end
+        if (count == 0)
+            fail("no stuck bit given for the BIST reset rounds");
+        set_irq(IRQ_ANY);
+        @(posedge clk);
+        core_reset(8);
+        for (round = 0; round <= count; round = round + 1) begin
+            // Check that the reset cleared the results
+            clk_cycles(4);
+            status_check(CORE_RESET);
+            for (m = 0; m < 16; m = m + 1)
+                read_check(BIST_RESULT + 4 * m, 32'h0, 32'hFFFF_FFFF, OKAY);
+            write_check(STATUS, CORE_RESET, OKAY);
+            status_check(32'h0);
+            if (round == count)
+                break;
+
+            // Read the faulted macros at once, then after their faulty words
+            write_check(CTRL, 32'h2, OKAY);
+            started = last_bcycle;
+            early_result_check(started, faulted[round]);
+            while (cycle - started < BIST_FAULTS_READ)
+                @(posedge clk);
+            axi_read(STATUS);
+            if ((last_rdata & ~BIST_FAIL) != BUSY)
+                fail($sformatf("STATUS reads %h during BIST", last_rdata));
+            for (n = 0; n < count; n = n + 1) begin
+                m = faulted[n];
+                read_check(BIST_RESULT + 4 * m, bist_expected[m], 32'hFFFF_FFFF, OKAY);
+            end
+
+            // Abandon the pass with the failures held
+            @(posedge clk);
+            core_reset(8);
+            $display("%s: BIST pass %0d after a core reset read clear at its start, then reset mid-pass", test_name, round + 1);
+        end
     endtask
 
     task automatic test_core_reset();
@@ -1736,11 +1831,11 @@ module gemv_top_tb;
                 end
                 "stall_k24": begin
                     watchdog_cycles = 60000;
-                    test_stalls(24, 2048, 2);
+                    test_stalls(24, 2048, 2, 0);
                 end
                 "stall_k512": begin
                     watchdog_cycles = 60000;
-                    test_stalls(512, 512, 1);
+                    test_stalls(512, 512, 1, 320);
                 end
                 "refusals": begin
                     watchdog_cycles = 60000;
