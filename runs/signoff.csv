@@ -1,17 +1,18 @@
 name,figure,value
+gemv_part,bench_bist_cycles,2570
 gemv_part,bench_layer_cycles,22609
-gemv_part,cell_area_um2,3775.05
+gemv_part,cell_area_um2,3994.47
 gemv_part,core_area_um2,11521.1
 gemv_part,die_area_um2,11993
 gemv_part,excepted_endpoints,0
 gemv_part,exceptions,7
-gemv_part,hold_slack_ns,-0.001545
+gemv_part,hold_slack_ns,0.009619
 gemv_part,period_ns,0.943
-gemv_part,power_mw,41.2671
-gemv_part,setup_slack_ns,0.048898
+gemv_part,power_mw,41.6222
+gemv_part,setup_slack_ns,0.034337
 gemv_part,synth_cells,21121
 gemv_part,timed_endpoints,26201
-gemv_part,wire_length_um,121982
+gemv_part,wire_length_um,127415
 gemv_top,bench_bist_cycles,2570
 gemv_top,bench_layer_cycles,22609
 gemv_top,cell_area_um2,2395.35
