@@ -17,5 +17,5 @@ part_g3_grt3,gemv_part,grt,9.5,0,15.6,0,,3994,29212,9e103d2,sign-off SDC one cor
 top_g3_final_views,gemv_top,route,-8.9,-22.1,10.0,0,0,,,3e33963,partition views from its 6_final.odb; global-route repair figures; own scan ports buffered; hold on scan_in[80..95] in the flow; sign-off not finished
 top_g3_final_views_signoff,gemv_top,signoff,-25.3,-109.1,-0.6,0,,,,48dc07c,SIGNOFF FAIL: own scan port buffers broke the netlist (loops; equiv and gatesim fail); hook withdrawn; drc not finished
 part_g3_route3,gemv_part,route,,,,0,61,,,9e103d2,stopped in detailed route iteration 4 after 48 min; 61 markers after iteration 3; no final or sign-off from these settings
-part_g3_final3,gemv_part,final,34.3,0,9.6,0,0,3994,,d552a47,route 51 min on a shared machine; clean after 8 detailed-route iterations
-part_g3_signoff3,gemv_part,signoff,34.3,0,9.6,,0,3994,,d552a47,SIGNOFF PASS: 27 checks pass; drop 0.61% VDD and 0.48% VSS (estimates)
+part_g3_final3,gemv_part,final,34.3,0,9.6,0,0,3994,,9391b4b,route 51 min on a shared machine; clean after 8 detailed-route iterations
+part_g3_signoff3,gemv_part,signoff,34.3,0,9.6,,0,3994,,ddc19d4,SIGNOFF PASS: 27 checks pass; drop 0.61% VDD and 0.48% VSS (estimates)
