@@ -236,7 +236,9 @@ START with K or R out of range                   refused, START_RANGE set, nothi
 START with K or R out of range while BUSY        refused, START_BUSY set alone
 START and BIST_START in one write                START is taken first, and BIST_START then sees its BUSY
 write to K or R during a layer                   stored, used by the next START
-read of BIST_RESULT during a pass                returns the pass so far; valid once BIST_DONE is set
+read of BIST_RESULT during a pass                returns the pass so far, which is 0 from the BIST_START
+                                                 response until the pass finds a failure; valid once
+                                                 BIST_DONE is set
 two groups read one bank in one cycle            one is served and the other stalls a cycle, round robin;
                                                  the order is free and results do not depend on it
 activation write and a read on one bank          cannot meet, because the load phase ends before the first
@@ -261,7 +263,8 @@ order.
 
 A core reset alone abandons any layer or BIST pass, empties the weight FIFOs
 and the result buffers, restores every credit and clears BUSY and the BIST
-results. The contents of the activation banks are undefined afterwards. The
+results. An abandoned BIST pass sets neither BIST_DONE nor BIST_FAIL. The
+contents of the activation banks are undefined afterwards. The
 AXI4-Lite registers keep their values, CORE_RESET is set, and the slave takes
 no new access until the core reset has ended.
 
@@ -317,7 +320,8 @@ Partition p receives ``w_data[40Gp+40G-1:40Gp]`` (bits 120p+119 to 120p) as
 A ``wt_valid`` in cycle c can be popped by a group in cycle c + 2.
 ``wt_credit`` is a one-cycle pulse in the cycle after the last group of the
 partition pops a FIFO entry. The top holds 16 credits for each partition, one
-for each FIFO entry, and sends a beat only when every partition has one.
+for each FIFO entry, and sends a beat only when every partition has one. The
+count is back at 16 whenever the engine is idle.
 
 ``psum_valid`` is a push, not a valid/ready handshake. The partition holds a
 credit count that is set to 4 by reset, the depth of the result buffer that
