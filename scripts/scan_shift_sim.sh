@@ -80,12 +80,4 @@ if ! iverilog -g2012 -o "$out/scan.vvp" -s scan_shift_tb $define -DSCAN_CHAINS=$
 fi
 
 # Shift, and take the verdict from the bench
-timeout 3600 vvp -n "$out/scan.vvp" | tee "$out/sim.log"
-code=${PIPESTATUS[0]}
-verdict=$(grep -E '^CHECK (PASS|FAIL|ERROR)' "$out/sim.log" | tail -n 1)
-case "$code:$verdict" in
-    "0:CHECK PASS"*) exit 0 ;;
-    "0:CHECK FAIL"*) exit 1 ;;
-esac
-echo "CHECK ERROR: simulation ended without a verdict (exit $code)"
-exit 2
+exec scripts/sim_verdict.sh "$out/scan.vvp" 3600 "$out/sim.log"

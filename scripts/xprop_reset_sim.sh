@@ -40,12 +40,4 @@ if ! iverilog -g2012 -o "$out/xprop.vvp" -I rtl -s xprop_reset_tb \
 fi
 
 # Run, and take the verdict from the bench
-timeout 1800 vvp -n "$out/xprop.vvp" | tee "$out/sim.log"
-code=${PIPESTATUS[0]}
-verdict=$(grep -E '^CHECK (PASS|FAIL|ERROR)' "$out/sim.log" | tail -n 1)
-case "$code:$verdict" in
-    "0:CHECK PASS"*) exit 0 ;;
-    "0:CHECK FAIL"*) exit 1 ;;
-esac
-echo "CHECK ERROR: simulation ended without a verdict (exit $code)"
-exit 2
+exec scripts/sim_verdict.sh "$out/xprop.vvp" 1800 "$out/sim.log"
