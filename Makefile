@@ -19,7 +19,7 @@ ci-flow: gemv_part-gplace
 .PHONY: help
 help:
 	@echo "Blocks: gemv_part$(if $(wildcard flow/gemv_top/top.mk), gemv_top)"
-	@echo "Stages: BLOCK-synth -floorplan -gplace -dplace -place -cts -route -final"
+	@echo "Stages: BLOCK-synth -floorplan -gplace -dplace -place -cts -route -final -eco"
 	@echo "Checks: BLOCK-check BLOCK-report BLOCK-image ci-flow"
 	@echo "Options: NUM_CORES=$(NUM_CORES) FORCE=1"
 
@@ -38,7 +38,7 @@ handoff: handoff-gemv_part handoff-gemv_top
 handoff-gemv_part: gemv_part-final
 	$(call handoff_level,gemv_part,)
 
-handoff-gemv_top: gemv_top-final handoff-gemv_part
+handoff-gemv_top: gemv_top-eco handoff-gemv_part
 	$(call handoff_level,gemv_top,$(HANDOFF)/gemv_part/gemv_part_slow.lib)
 
 define handoff_level
@@ -63,7 +63,7 @@ MBIST_POWER = --only power,ir -D power_mode=mbist -D power_run=test=bist,seed=6
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gemv_part-final
-	$(MAKE) --no-print-directory gemv_top-views gemv_top-final
+	$(MAKE) --no-print-directory gemv_top-views gemv_top-eco
 	status=0; \
 	signoff run signoff/gemv_part.toml --out build/signoff/gemv_part || status=1; \
 	signoff run signoff/gemv_part.toml $(MBIST_POWER) --out build/signoff/gemv_part_mbist || status=1; \
