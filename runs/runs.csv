@@ -19,3 +19,4 @@ top_g3_final_views_signoff,gemv_top,signoff,-25.3,-109.1,-0.6,0,,,,48dc07c,SIGNO
 part_g3_route3,gemv_part,route,,,,0,61,,,9e103d2,stopped in detailed route iteration 4 after 48 min; 61 markers after iteration 3; no final or sign-off from these settings
 part_g3_final3,gemv_part,final,34.3,0,9.6,0,0,3994,,9391b4b,route 51 min on a shared machine; clean after 8 detailed-route iterations
 part_g3_signoff3,gemv_part,signoff,34.3,0,9.6,,0,3994,,ddc19d4,SIGNOFF PASS: 27 checks pass; drop 0.61% VDD and 0.48% VSS (estimates)
+part_g3_mbist,gemv_part,signoff,,,,,,,,ddc19d4,power and drop in mbist on the BIST run: 28.85 mW; drop 0.59% VDD and 0.28% VSS (estimates)

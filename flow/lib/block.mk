@@ -79,7 +79,7 @@ $(1)-final: $(1)-route
 
 # ECO on the routed and filled database, written as the final one.
 # It starts again from 6_1_fill.odb, which only the final stage writes.
-ECO_SETTINGS ?= ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_CLOCK_BUFFER=BUFx4f_ASAP7_75t_L ECO_CLOCK_REACH=60 ECO_HOLD_MARGIN=5
+ECO_SETTINGS ?= ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_CLOCK_BUFFER=BUFx4f_ASAP7_75t_L ECO_CLOCK_REACH=60 ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=5
 $(1)_ECO := $$($(1)_WORK)/results/asap7/$(1)/eco
 
 $(1)-eco: $(1)-final

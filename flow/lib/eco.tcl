@@ -71,7 +71,11 @@ foreach bterm [$block getBTerms] {
   }
   set name eco_port_[incr buffered]
   set buffer [odb::dbInst_create $block $port_buffer $name]
-  set port_net [odb::dbNet_create $block ${name}_net]
+
+  # Keep the port's name on the port's net, because a netlist joins an inner net of that name to the port
+  set port_name [$net getName]
+  $net rename ${name}_in
+  set port_net [odb::dbNet_create $block $port_name]
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
@@ -119,8 +123,16 @@ foreach net [$block getNets] {
 }
 utl::info FLW 971 "eco: $clock_buffers clock sinks given a buffer of their own"
 
-# Repair slew and load, then hold, on the extracted wires
-repair_design
+# Repair slew and load on wires estimated from placement.
+# The extracted wires would leave every net that a repair splits without parasitics,
+# which hid 9 slew misses over 320 ps in the first ECO.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+
+# Repair hold on the extracted wires again, where placement estimates see no miss
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize the new and resized cells only
@@ -176,6 +188,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the database before extraction, which drops the router's patches
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Time the result with fresh extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
@@ -185,6 +201,3 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
