@@ -20,3 +20,6 @@ part_g3_route3,gemv_part,route,,,,0,61,,,9e103d2,stopped in detailed route itera
 part_g3_final3,gemv_part,final,34.3,0,9.6,0,0,3994,,9391b4b,route 51 min on a shared machine; clean after 8 detailed-route iterations
 part_g3_signoff3,gemv_part,signoff,34.3,0,9.6,,0,3994,,ddc19d4,SIGNOFF PASS: 27 checks pass; drop 0.61% VDD and 0.48% VSS (estimates)
 part_g3_mbist,gemv_part,signoff,,,,,,,,ddc19d4,power and drop in mbist on the BIST run: 28.85 mW; drop 0.59% VDD and 0.28% VSS (estimates)
+top_g3_final3,gemv_top,final,24.8,0,-0.7,0,0,2562,16165,ddc19d4,views of the signed-off partition; new grid; route 36 min; sign-off before the ECO: 17 checks pass
+top_g3_eco_signoff,gemv_top,signoff,22.3,0,7.2,,0,2573,16223,6a79593,after the ECO: 25 checks pass; 11 slew pins over 320 ps at SS; drop 0.58% VDD and 0.71% VSS (estimates); flat timing passes in every mode and corner
+top_g3_eco_mbist,gemv_top,signoff,,,,,,,,6a79593,power and drop in mbist on the BIST run: 174.65 mW; drop 0.58% VDD and 0.54% VSS (estimates)

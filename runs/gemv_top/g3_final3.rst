@@ -100,3 +100,49 @@ three attempts, each read from its own sign-off run or report:
 Detailed routing keeps the guides and routes every signal net again, because
 kept wires of untouched nets came out as 504,192 markers in the first
 iteration.
+
+Sign-off after the ECO
+----------------------
+
+The ECO added 16 port buffers, one clock buffer, 29 slew buffers and 12 hold
+buffers (60 new or resized cells), and detailed routing was clean after 7
+iterations.
+
+.. code-block:: text
+
+   SIGNOFF FAIL gemv_top (not signed off): 25 passed; failed: slack, clocks, electrical, record; open: goals
+   setup/func/SS  0.0223 ns (at least 0), res_ready to _13951_/ENA
+   hold/func/FF   0.007166 ns (at least 0)
+   slew/func/SS   11 pins over; worst _08980_/B 0.3437 ns (at most 0.32), _11494_/Y 0.3386 ns (at most 0.32)
+   drop/VSS       0.71329 % (at most 1), 4.99 mV at input469 (216.729, 159.3)
+   drop/VDD       0.57757 % (at most 1), 4.04 mV at u_part3 (152.172, 63.903)
+
+The slack and clocks failures were only pending rows with nothing left under
+them, and ``record`` wanted the new figures, which a ``--record`` run of
+placement, slack and power then wrote. The ``mbist`` variant of power and drop
+gave 174.65 mW and 0.58% on VDD and 0.54% on VSS.
+
+=================================== ============== ==============
+figure                              before the ECO after the ECO
+=================================== ============== ==============
+setup WNS, SS (ps)                  +24.8          +22.3
+hold WNS, FF (ps)                   -0.7           +7.2
+pins over the slew limit, SS        37             11
+clock pins over 60 ps, TT           1              0
+unbuffered output ports             15             0
+cell area (um2)                     2,562          2,573
+=================================== ============== ==============
+
+The project's own checks on this database all pass: SLVT 5.6%, 96 chains
+traced and shifted, the 16 macros at 47 ps or more, the clock trees in every
+mode and corner, the reset simulation, and flat timing across both levels
+(setup +7.2 ps at SS, hold +7.2 ps at FF, shift hold +12.9 ps).
+
+Not run or not checked
+----------------------
+
+* The 11 slew pins remain. The ECO read them under the limit on placement
+  estimates. A second round on extracted wires was not run.
+* ``make signoff`` was not run in one go from a clean checkout. Its steps were
+  run one at a time.
+* The hand-off target was run for the partition only.
