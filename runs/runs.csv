@@ -28,3 +28,7 @@ rel_7cb1370_top,gemv_top,signoff,-16.1,-56.2,7.7,,0,2640,,7cb1370,same run; slew
 rel_440626d_part,gemv_part,signoff,34.3,0,9.6,,0,3994,29212,440626d,second make signoff on the same build; partition unchanged; SIGNOFF PASS with --record
 rel_440626d_top,gemv_top,signoff,26.6,0,7.6,,0,2641,16602,440626d,ECO round 1 skews four clock gates; round 2 crashed in repair_timing; finished by hand from round 1; SIGNOFF PASS with --record; drop 0.58% VDD and 0.66% VSS (estimates)
 rel_440626d_top_mbist,gemv_top,signoff,,,,,,,,440626d,power and drop in mbist on the BIST run: 174.67 mW; drop 0.58% VDD and 0.57% VSS (estimates)
+rel_2d16826_part,gemv_part,signoff,34.3,0,9.6,,0,3994,29212,2d16826,release run: make signoff from a clean checkout with an empty build folder; partition route 78 min; SIGNOFF PASS; --release PASS
+rel_2d16826_part_mbist,gemv_part,signoff,,,,,,,,2d16826,power and drop in mbist on the BIST run: 28.85 mW; drop 0.59% VDD and 0.28% VSS (estimates)
+rel_2d16826_top,gemv_top,signoff,26.6,0,7.6,,0,2641,16602,2d16826,same run; ECO round 1 skews four clock gates and round 2 leaves the database as it is; SIGNOFF PASS; --release PASS; drop 0.58% VDD and 0.66% VSS (estimates)
+rel_2d16826_top_mbist,gemv_top,signoff,,,,,,,,2d16826,power and drop in mbist on the BIST run: 174.7 mW; drop 0.58% VDD and 0.57% VSS (estimates)

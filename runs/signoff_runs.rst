@@ -1,12 +1,79 @@
 Sign-off runs of both levels
 ============================
 
-``make signoff NUM_CORES=8`` was run in a clean checkout of the repository
-with an empty build folder, on the 15-core machine, at commit 7cb1370
-(``rel_7cb1370``). The same checkout was then brought to commit 440626d and
-run again on that build folder (``rel_440626d``), which redid only what had
-changed. Both ended with status 1. The figures of the README come from the
-second run and the steps that finished it.
+``make signoff NUM_CORES=8`` was run three times, each on the 15-core
+machine. The first two, at commits 7cb1370 (``rel_7cb1370``, a clean
+checkout with an empty build folder) and 440626d (``rel_440626d``, the same
+build folder), ended with status 1 and are kept below for their findings.
+The third, ``rel_2d16826``, is the release run: it ran at commit 2d16826 in a
+new clean checkout with an empty build folder and ended with status 0.
+
+Run rel_2d16826
+---------------
+
+``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record``, started at 20:27 and
+ended at 01:34 (5 h 7 min). Beside it ran only the two release runs and the
+boundary slack record listed below. Times come from
+``build/signoff_steps.csv``.
+
+=================== ========= ====== ================================================
+step                wall time status note
+=================== ========= ====== ================================================
+gemv_part-final     95 m 40 s pass   detailed route 77 m 50 s (8 threads)
+gemv_top-views      1 m 19 s  pass
+gemv_part-signoff   17 m 15 s pass   SIGNOFF PASS, 28 checks and the record written;
+                                     mbist power and drop; own checks; beside the
+                                     top's flow
+gemv_top-eco        2 h 24 m  pass   top from RTL to GDS, then the ECO: round 1
+                                     skews four clock gates, detailed route
+                                     62.9 min; round 2 leaves the database
+gemv_top-signoff    39 m 31 s pass   SIGNOFF PASS, 29 checks and the record
+                                     written; mbist power and drop; own checks;
+                                     beside the top's release run
+check-own-flat-...  11 m 28 s pass   every mode and corner: setup +11.0 ps, hold +7.6 ps
+handoff             14 m 58 s pass   every view of both levels read back
+record              4 s       pass   hold buffers by class
+total               5 h 7 min
+=================== ========= ====== ================================================
+
+Every figure of the sign-off record (``runs/signoff.csv``) came out as in
+``rel_440626d``, so ``--record`` left the file unchanged, and the ECO made the
+same moves (the four split clock gates of the result buffer given three clock
+buffers each, 31 new or resized cells, 57 touched nets and 5,412 neighbouring
+nets rerouted, 12,064 nets kept their wires). Round 2 read no slew or load
+miss, setup -6.7 ps in the ECO's own view (sign-off reads +26.6 ps) and hold
++7.6 ps, and left the database as it was. The routes ran slower than in the
+earlier runs on the same machine (partition detailed route 77.8 min against
+45.2 min in ``rel_7cb1370``, the ECO's 62.9 min against 31.4 min in
+``rel_440626d``) for the same results.
+
+The top's timing view at SS gave these port slacks beside flat timing in the
+hand-off check (the largest difference is the bar of 5.0 ps):
+
+================= ========= ========= ==========
+port              flat      view      difference
+================= ========= ========= ==========
+``w_valid``       15.2 ps   16.5 ps   +1.3 ps
+``act_valid``     11.6 ps   11.5 ps   -0.1 ps
+``res_ready``     11.0 ps   15.9 ps   +4.9 ps
+``s_axi_awvalid`` 531.8 ps  532.1 ps  +0.3 ps
+================= ========= ========= ==========
+
+After the run, on its databases and each with its own output folder:
+
+=================================================== ==================================
+command                                             result
+=================================================== ==================================
+``signoff run signoff/gemv_part.toml --release``    SIGNOFF PASS, 29 checks, release
+                                                    bars applied; beside the top's
+                                                    flow
+``signoff run signoff/gemv_top.toml --release``     SIGNOFF PASS, 30 checks, release
+                                                    bars applied; beside the top's
+                                                    sign-off
+``make record-boundary-slack``                      the boundary slack of the
+                                                    integration notes' partition
+                                                    budgets
+=================================================== ==================================
 
 Run rel_7cb1370
 ---------------
