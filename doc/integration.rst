@@ -77,17 +77,20 @@ Partition budgets
 
 The partition is signed off with the same budget on every data port. Only
 buffers sit between its pins and its registers, and the top's spine
-registers sit beside its pins.
+registers sit beside its pins. The table gives the input and output delay of
+each port, each driven by a BUFx2 and loaded with 2 fF.
 
-================================== ============== ============== ===============
-ports of ``gemv_part``             modes          input, output  driver and load
-================================== ============== ============== ===============
-``wt_*``, ``act_*``, ``psum_*``,   func, mbist    0 to 377 ps    BUFx2, 2 fF
-``cfg_*``, ``bist_*``
-``scan_in``, ``scan_out``          shift          0 to 4,000 ps  BUFx2, 2 fF
-``clk``, ``rst_n``,                every mode     buffered only  BUFx2, 2 fF
-``test_mode``, ``scan_en``
-================================== ============== ============== ===============
+================================== ========================== ==================
+ports of ``gemv_part``             ``func``, ``mbist``        ``shift``
+================================== ========================== ==================
+``wt_*``, ``act_*``, ``psum_*``    0 to 377 ps                0 to 4,000 ps
+``cfg_*``, ``bist_*``, ``rst_n``   0 to 377 ps                0 to 4,000 ps
+``scan_in``, ``scan_out``          0 to 377 ps, reach no      0 to 4,000 ps
+                                   flop with ``scan_en`` at 0
+``test_mode``, ``scan_en``         held at 0                  held at 1
+``clk``                            ``clk``, 943 ps            ``scan_clk``,
+                                                              10,000 ps
+================================== ========================== ==================
 
 The 377 ps is 40% of the period, counted from the mean clock arrival of the
 partition's registers. Of it the top's spine register and its wire use about
@@ -95,8 +98,39 @@ partition's registers. Of it the top's spine register and its wire use about
 two levels, as the Partition section of the Musala-GEMV specification
 derives. The values are those of ``signoff/gemv_part.toml``. Flat timing
 across both levels checks the budgets as a whole (every mode, every corner).
-``make record-boundary-slack`` writes the flat slack through each interface's
-pins, but it has not been run on the signed-off databases.
+
+``make record-boundary-slack`` writes the worst flat slack of any path through
+each interface's pins on all four partitions, with both levels' extracted
+parasitics, into ``build/records/``. The table gives it for the release run
+``rel_2d16826`` in picoseconds, setup at SS and hold at FF. ``func`` and
+``mbist`` gave the same figures.
+
+============== ====== ============ ============ ============ ============
+interface      pins   func, mbist  func, mbist  shift        shift
+                      setup, SS    hold, FF     setup, SS    hold, FF
+============== ====== ============ ============ ============ ============
+``wt_``        488    +290.3       +23.1        +9,347.3     +23.1
+``act_``       300    +240.2       +94.0        +9,402.7     +94.0
+``psum_``      264    +445.4       +14.2        +9,502.4     +37.5
+``cfg_``       84     +351.6       +65.2        +9,408.6     +65.2
+``bist_``      152    +414.8       +18.4        +9,471.8     +18.4
+``scan_``      160    untimed      untimed      +5,434.5     +65.6
+``rst_n``      4      +88.8        +168.5       untimed      untimed
+``clk``        4      untimed      untimed      untimed      untimed
+``test_mode``  4      untimed      untimed      untimed      untimed
+``scan_en``    4      untimed      untimed      untimed      untimed
+============== ====== ============ ============ ============ ============
+
+An untimed entry has no path to judge. ``clk`` carries only the clock.
+``test_mode`` and ``scan_en`` are held by case analysis in every mode (0 in
+``func`` and ``mbist``, 1 in ``shift``). With ``scan_en`` at 0 the scan inputs
+reach no flop, and the top's ``scan_out`` ports are not timed outside
+``shift``, so ``scan_`` is timed only in ``shift``. In ``shift``,
+the top holds the partitions' ``rst_n`` inactive with ``test_mode``, so it is
+constant there. Hold is worst at FF on every interface; at SS the hold slack
+of ``wt_``, ``psum_`` and ``bist_`` is +91.6, +40.7 and +48.8 ps. ``rst_n``,
+which the partitions' registers take as a synchronous reset, has the smallest
+setup slack of the budgeted interfaces, +88.8 ps at SS.
 
 Outline and pins
 ----------------
