@@ -9,7 +9,7 @@ record change only the run records and the documents.
 The release run
 ---------------
 
-``make signoff NUM_CORES=8 SIGNOFF_RECORD=--reco rd`` ran at commit 2d16826 in
+``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` ran at commit 2d16826 in
 a clean checkout with an empty build folder, on the 15-core machine, and
 ended with status 0 in one run (``rel_2d16826``, 5 h 7 min). The record of
 sign-off runs gives its steps and times. On the databases it built, the
@@ -91,26 +91,28 @@ the notes of the sign-off reports of ``rel_2d16826`` or from the records.
   so glitch power is left out, and the IR drop is static with ideal supplies.
 * Surviving mutants. Three mutants survive in the partition (the bank
   arbiter's write request of bank 3, the drain collar's reset, one bit of a
-  group's request address) and one in the top (a crossbar bank enable, ``'|chosen'`` stuck at 1 in ``u_part2``). The testbench
-  guide argues each to be unobservable at the ports; no input shows them, and
-  no proof was run.  At the top, 25 further
-  mutants were set aside by the command's rule without proof, each changing
-  only a RAM's idle pins, unused reads, the order of words, or scan mode.
+  group's request address) and one in the top (a crossbar bank enable,
+  ``'|chosen'`` stuck at 1 in ``u_part2``). The testbench guide argues each
+  to be unobservable at the ports; no input shows them, and no proof was run.
+  At the top, 25 further mutants were set aside by the command's rule without
+  proof, each changing only a RAM's idle pins, unused reads, the order of
+  words, or scan mode.
 * Equivalence. Both comparisons (netlist with synthesized netlist, netlist
   with RTL) hold ``scan_en`` and ``test_mode`` at 0 and leave ``scan_out``
   out. The scan path is checked only by the project's shift simulation of the
-  final netlists through all 96 chains.  At the top, 2 of 11,890 compare points
-  (``u_sequencer.quotient[11]``, ``u_sequencer.remainder[2]``) rest on
+  final netlists through all 96 chains. At the top, 2 of 11,890 compare
+  points (``u_sequencer.quotient[11]``, ``u_sequencer.remainder[2]``) rest on
   20,000 random cycles, not on a proof.
 * Scan capture. The bench never toggles ``scan_clk``; capture on ``scan_clk``
   is neither timed as a mode nor simulated. The crossing search leaves the
   ``shift`` mode out, since it only shifts.
 * Layout checks. The DRC deck runs on a sample of windows (36 of the
-  partition's 130, 145 of 725 of the top's), and markers in 13 rules that stock
-  blocks break too are not judged. The kit has no antenna rules. The kit has
-  no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and
-  extracts no device. The flow's own ``make lvs`` fails as installed and is
-  not used. One set of RC rules serves the slow and the fast corner.
+  partition's 130, 145 of the top's 725), and the markers in rules that stock
+  blocks break too are not judged (13 rules in the partition, 16 in the
+  top). The kit has no antenna rules and no LVS deck: sign-off traces the
+  GDS's metal and vias to the cells' pins and extracts no device. The flow's
+  own ``make lvs`` fails as installed and is not used. One set of RC rules
+  serves the slow and the fast corner.
 * Hierarchy. The top is signed off with the partition's timing views; the
   project's flat timing across both levels, with both levels' extracted
   parasitics, stands in as the check of those views. The views'
@@ -120,7 +122,8 @@ the notes of the sign-off reports of ``rel_2d16826`` or from the records.
   only, because ``repair_timing -setup`` stopped with signal 11 in a second
   round on the top. Its setup margin of 45 ps was derived from one path. Its
   detailed route takes about as long as routing every net again, although
-  about seven nets in ten keep their wires (12,064 nets kept their wires, 57 touched and 5,412 neighbouring nets were rerouted, in 62.9 minutes).
-* Hold buffers: 7,593 in the partition and 4,251 in the top, most
-  of them on the scan links. They are the first area to recover after the
+  about seven nets in ten keep their wires: 12,064 nets kept them, and 57
+  touched and 5,412 neighbouring nets were rerouted, in 62.9 minutes.
+* Hold buffers: 7,593 in the partition and 4,251 in the top, most of them
+  on the scan links. They are the first area to recover after the
   release.
