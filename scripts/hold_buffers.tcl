@@ -7,7 +7,9 @@
 #   bank inputs    it reaches an SRAM pin (the partition) or a partition pin (the top)
 #   port registers its chain starts at an input port, or it reaches an output port
 #   other          none of these
-# The first class that fits is taken, in that order. The mode is the one that
+# The first class that fits is taken, in that order. A shift-path buffer that
+# also reaches another class delays a functional or port path too, and is
+# counted as shared. The mode is the one that
 # times the path: scan-in pins only in shift, where scan_en is 1; the rest in
 # func and mbist, whose constraints hold scan_en at 0.
 # Exit code 2 when the database can't be read or holds no hold buffer.
@@ -97,6 +99,8 @@ proc from_port {inst depth} {
 }
 
 set counts [dict create shift 0 bank 0 port 0 other 0]
+set shared 0
+set cells [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -104,8 +108,12 @@ foreach inst [$block getInsts] {
   }
   incr total
   set classes [reached [output_net $inst] 0]
+  dict incr cells [[$inst getMaster] getName]
   if {"shift" in $classes} {
     set class shift
+    if {[llength [lsearch -all -inline -not -exact $classes shift]] > 0} {
+      incr shared
+    }
   } elseif {"bank" in $classes} {
     set class bank
   } elseif {"port" in $classes || [from_port $inst 0]} {
@@ -129,3 +137,5 @@ foreach class {shift bank port other} {
   set n [dict get $counts $class]
   puts [format "%-18s %-12s %8d %6.1f%%" [dict get $names $class] [dict get $modes $class] $n [expr {100.0 * $n / $total}]]
 }
+puts "shift-path buffers that also delay a functional or port path: $shared"
+puts "cells: [join [lmap {name count} [lsort -stride 2 -index 0 $cells] {format "%s %d" $name $count}] {, }]"
