@@ -28,12 +28,19 @@ OWN_WORST = code=$$?; [ $$code -gt $$status ] && status=$$code
 
 .PHONY: check-own check-own-level check-own-macro-slack check-own-vt-share check-own-utilization check-own-clock-tree
 .PHONY: check-own-scan-chains check-own-scan-shift check-own-xprop check-own-flat-timing check-own-faults
+.PHONY: check-own-cell-count
 
 check-own-level: check-own-vt-share check-own-utilization check-own-scan-chains check-own-macro-slack \
 	check-own-clock-tree check-own-scan-shift check-own-xprop
 
-# Every own check of the level, and flat timing across both levels
-check-own: check-own-level check-own-flat-timing
+# Every own check of the level, flat timing across both levels and the cell count
+check-own: check-own-level check-own-flat-timing check-own-cell-count
+
+# Cells as placed in the four partitions and the top, release 1.1's target
+OWN_PARTITIONS ?= 4
+OWN_CELLS_MAX ?= 105000
+check-own-cell-count:
+	@$(OWN_RUN) build/checks/logs/cell_count.log 60 $(PYTHON) scripts/check_cell_count.py $(OWN_SIGNOFF) $(OWN_PARTITIONS) $(OWN_CELLS_MAX)
 
 # SRAM setup slack in func and mbist at the slow corner, flat at the top
 check-own-macro-slack:
@@ -122,6 +129,7 @@ check-own-faults:
 	  CHECK_SPEF=tests/cases/flat_timing_top.spef CHECK_PART_SPEF=tests/cases/flat_timing_part.spef \
 	  CHECK_SDC=tests/cases/flat_timing_case.sdc \
 	  expect_miss flat_timing $(OWN_STA) scripts/flat_timing.tcl; \
+	expect_miss cell_count $(PYTHON) scripts/check_cell_count.py tests/cases/cell_count_release_1.0 $(OWN_PARTITIONS) $(OWN_CELLS_MAX); \
 	if [ $$failed -gt 0 ]; then echo "faults: $$failed scripts did not refuse their bad input"; exit 1; fi; \
 	echo "faults: every script refused its bad input"
 
