@@ -49,13 +49,14 @@ signoff:
 	step() { name=$$1; shift; start=$$(date +%s); echo "signoff: $$name started at $$(date -u +%H:%M:%S)"; \
 	  "$$@"; code=$$?; echo "$$name,$$(( $$(date +%s) - start )),$$code" >> $(SIGNOFF_STEPS); \
 	  echo "signoff: $$name ended with $$code after $$(( $$(date +%s) - start )) s"; return $$code; }; \
-	step gemv_part-final $(MAKE) --no-print-directory gemv_part-final || status=1; \
+	step gemv_part-eco $(MAKE) --no-print-directory gemv_part-eco || status=1; \
 	step gemv_part-signoff $(MAKE) --no-print-directory signoff-part > build/signoff/gemv_part_steps.log 2>&1 & part=$$!; \
 	step gemv_top-views $(MAKE) --no-print-directory gemv_top-views || status=1; \
 	step gemv_top-eco $(MAKE) --no-print-directory gemv_top-eco || status=1; \
 	wait $$part || status=1; cat build/signoff/gemv_part_steps.log; \
 	step gemv_top-signoff $(MAKE) --no-print-directory signoff-top || status=1; \
 	step check-own-flat-timing $(MAKE) --no-print-directory check-own-flat-timing || status=1; \
+	step check-own-cell-count $(MAKE) --no-print-directory check-own-cell-count || status=1; \
 	step handoff $(MAKE) --no-print-directory handoff || status=1; \
 	step record $(MAKE) --no-print-directory signoff-record || status=1; \
 	echo "signoff: make signoff ends with status $$status"; \

@@ -14,8 +14,12 @@ if {![info exists ::env(GEMV_TEST_PINS_FREE)]} {
 }
 
 # Port budgets
+# The top's spine registers launch no earlier than 14 ps after the mean clock
+# arrival at the partition's registers, on the derated FF bound at wt_data,
+# so the data inputs take 10 ps as their earliest arrival.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 377 [concat $data_inputs $test_inputs]
-set_input_delay {*}$outside -min 0 [concat $data_inputs $test_inputs]
+set_input_delay {*}$outside -min 10 $data_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 377 [concat $data_outputs $test_outputs]
 set_output_delay {*}$outside -min 0 [concat $data_outputs $test_outputs]

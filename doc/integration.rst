@@ -83,8 +83,12 @@ each port, each driven by a BUFx2 and loaded with 2 fF.
 ================================== ========================== ==================
 ports of ``gemv_part``             ``func``, ``mbist``        ``shift``
 ================================== ========================== ==================
-``wt_*``, ``act_*``, ``psum_*``    0 to 377 ps                0 to 4,000 ps
-``cfg_*``, ``bist_*``, ``rst_n``   0 to 377 ps                0 to 4,000 ps
+data inputs (``wt_*``, ``act_*``,  10 to 377 ps               0 to 4,000 ps
+``psum_credit``, ``cfg_*``,
+``bist_start``, ``rst_n``)
+data outputs (``wt_credit``,       0 to 377 ps                0 to 4,000 ps
+``psum_valid``, ``psum_data``,
+``bist_*``)
 ``scan_in``, ``scan_out``          0 to 377 ps, reach no      0 to 4,000 ps
                                    flop with ``scan_en`` at 0
 ``test_mode``, ``scan_en``         held at 0                  held at 1
@@ -93,7 +97,13 @@ ports of ``gemv_part``             ``func``, ``mbist``        ``shift``
 ================================== ========================== ==================
 
 The 377 ps is 40% of the period, counted from the mean clock arrival of the
-partition's registers. Of it the top's spine register and its wire use about
+partition's registers. The earliest arrival of 10 ps at the data inputs
+comes from the top of release 1.0, read at FF with the fast partition view.
+There the earliest data reached a partition pin 31 ps (``wt_``) to 160 ps
+(``rst_n``) after the partition's mean register clock, and 14 to 136 ps
+with the derates taken against it. The timing views carry each input's own
+hold constraint, so your timing of the top shows any path that arrives
+earlier than the partition needs. Of it the top's spine register and its wire use about
 150 ps, and the rest covers the difference between the clock arrivals of the
 two levels, as the Partition section of the Musala-GEMV specification
 derives. The values are those of ``signoff/gemv_part.toml``. Flat timing

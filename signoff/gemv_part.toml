@@ -42,11 +42,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis, by the flow's own scripts"
 
-# Partition port budgets: the top's spine registers sit beside every pin
+# Partition port budgets: the top's spine registers sit beside every pin.
+# The data inputs arrive at least 14 ps after the mean register clock at FF
+# in the top, so their earliest arrival is taken as 10 ps. The test inputs
+# keep 0 ps in the SDC, as in shift.
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.377]
+input_ns = [0.010, 0.377]
 output_ns = [0.0, 0.377]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2

@@ -125,6 +125,7 @@ proc attach_bank_clocks {} {
 # Time the built tree against the committed constraints, then repair
 proc repair_after_tree {} {
   attach_bank_clocks
+  order_chains_by_leaf
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   estimate_parasitics -placement
@@ -134,6 +135,9 @@ proc repair_after_tree {} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+source $::env(PROJECT_ROOT)/flow/lib/scan_order.tcl
+source $::env(PROJECT_ROOT)/flow/lib/hold.tcl
 
 if {[info exists ::bank_clocks]} {
   repair_after_tree

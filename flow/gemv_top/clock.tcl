@@ -238,6 +238,9 @@ proc split_clock_gates {limit} {
   global_connect
 }
 
+source $::env(PROJECT_ROOT)/flow/lib/scan_order.tcl
+source $::env(PROJECT_ROOT)/flow/lib/hold.tcl
+
 if {![info exists ::part_clocks]} {
   strengthen_clock_sources
   split_clock_gates 64
@@ -314,14 +317,13 @@ for {set round 0} {$round < 24} {incr round} {
 set offsets [report_arrivals $parts $depths]
 utl::info FLW 954 "clock: $step delay buffers added"
 
+# Order the chains by leaf now that the tree is balanced
+order_chains_by_leaf
+
 # Time the balanced tree against the committed constraints, then repair both corners
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_skew
-
-# Free the HB delay cells for hold repair.
-# Every input port needs about 100 ps at SS against the mean clock arrival, and the plain buffers took over 3,000 cells without closing it.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 estimate_parasitics -placement

@@ -82,8 +82,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
 export PRE_CTS_TCL = $(GEMV_TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(GEMV_TOP_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold margin of 20 ps, because flat timing across both levels read the top's port registers 10 ps worse than the top's own run
+# Hold margins by class (flow/lib/hold.tcl). Paths from input ports keep
+# 20 ps, because flat timing across both levels read the top's port registers
+# 10 ps worse than the top's own run. Between registers and on scan links the
+# placement estimate was within 10.6 and 3.8 ps of extraction at the 95th
+# percentile, and the ECO repairs what is left at 5 ps.
 export HOLD_SLACK_MARGIN = 20
+export FUNC_HOLD_MARGIN = 10
+export SCAN_HOLD_MARGIN = 5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/hold.tcl
 
 # Routing: M8 and M9 carry only the grid
 export MIN_ROUTING_LAYER = M2

@@ -51,7 +51,7 @@ $(1)-floorplan: $(1)-synth
 
 $(1)-gplace: $(1)-floorplan
 	$$($(1)_STAGE) --stage gplace --after floorplan --output $$($(1)_RESULTS)/3_4_place_resized.odb \
-		--inputs $$($(1)_COMMON) flow/lib/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl) \
+		--inputs $$($(1)_COMMON) flow/lib/scan_stitch.tcl flow/lib/scan_map.tcl $$(wildcard flow/$(1)/place.tcl) \
 		-- $$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 
 $(1)-dplace: $(1)-gplace
@@ -63,12 +63,12 @@ $(1)-place: $(1)-dplace
 
 $(1)-cts: $(1)-dplace
 	$$($(1)_STAGE) --stage cts --after dplace --output $$($(1)_RESULTS)/4_cts.odb \
-		--inputs $$($(1)_COMMON) $$(wildcard flow/$(1)/clock.tcl) \
+		--inputs $$($(1)_COMMON) $$(wildcard flow/$(1)/clock.tcl) flow/lib/scan_order.tcl flow/lib/scan_map.tcl flow/lib/hold.tcl \
 		-- $$($(1)_ORFS) do-cts
 
 $(1)-route: $(1)-cts
 	$$($(1)_STAGE) --stage route --after cts --output $$($(1)_RESULTS)/5_route.odb \
-		--inputs $$($(1)_COMMON) \
+		--inputs $$($(1)_COMMON) flow/lib/hold.tcl \
 		-- $$($(1)_ORFS) do-route
 
 # ORFS's do-final stops short of the GDS, which sign-off reads

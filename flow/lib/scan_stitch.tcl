@@ -233,11 +233,11 @@ if {[info exists ::env(SCAN_OUT_BUFFER)] && $::env(SCAN_OUT_BUFFER) ne ""} {
 }
 
 # Stitch each chain from scan_in[c] to scan_out[c]
-set map [open $::env(SCAN_MAP) w]
-puts $map "# chain, position, flop; every SDFH inverts, QN = !SI while shifting"
+source $::env(PROJECT_ROOT)/flow/lib/scan_map.tcl
 set lengths {}
+set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lindex $order $chain]
+  set members [lmap entry [lindex $order $chain] {lindex $entry 0}]
   set port [expr {$first + $chain}]
   set in_bterm [$block findBTerm "scan_in\[$port\]"]
   set previous [$in_bterm getNet]
@@ -245,15 +245,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$port\]"]
     $in_bterm connect $previous
   }
-  set position 0
-  foreach entry $members {
-    set inst [lindex $entry 0]
+  foreach inst $members {
     set scan_in_pin [$inst findITerm SI]
     $scan_in_pin disconnect
     $scan_in_pin connect $previous
     set previous [flop_output_net $block $inst]
-    puts $map "$port $position [$inst getName]"
-    incr position
   }
   release_port_net $block "scan_out\[$port\]"
   if {$out_buffer eq "NULL"} {
@@ -262,24 +258,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     buffer_scan_out $block $out_buffer $port $previous
   }
   lappend lengths [llength $members]
+  lappend orders $members
 }
-close $map
+write_scan_map $::env(SCAN_MAP) $::env(DESIGN_NAME) $first $orders
 utl::info FLW 932 "scan: chain lengths $lengths, map in $::env(SCAN_MAP)"
-
-# Write the summary table of the chains
-set summary [open [file rootname $::env(SCAN_MAP)]_summary.rst w]
-set rule "===== =============== ================ ======"
-puts $summary "Scan chains of $::env(DESIGN_NAME)\n[string repeat = [string length "Scan chains of $::env(DESIGN_NAME)"]]\n"
-puts $summary "Every chain starts and ends on the spine edge. Each SDFH flop inverts the"
-puts $summary "shifted data, so a chain of odd length inverts it.\n"
-puts $summary $rule
-puts $summary [format "%-5s %-15s %-16s %6s" chain "input" "output" flops]
-puts $summary $rule
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set port [expr {$first + $chain}]
-  puts $summary [format "%-5d %-15s %-16s %6d" $port "scan_in\[$port\]" "scan_out\[$port\]" [lindex $lengths $chain]]
-}
-puts $summary $rule
-puts $summary [format "%-38s %6d" total $count]
-puts $summary $rule
-close $summary

@@ -1,0 +1,44 @@
+# Hold repair by class of path
+
+# Repair setup, then hold in three passes that each set the later classes
+# aside: paths from input ports at HOLD_SLACK_MARGIN, paths from registers at
+# FUNC_HOLD_MARGIN, scan links at SCAN_HOLD_MARGIN. A pass leaves every path
+# of the earlier classes above its own margin, so a scan link's delay goes on
+# the scan-in side of the net alone, off the launching flop's functional fanout.
+# Each pass sets a class aside by one side only, because an exception from
+# every register to every register took over 25 GB in OpenSTA.
+proc repair_timing_by_class {args} {
+  set scan_pins [get_pins -quiet -hierarchical */SI]
+  set launch_pins [all_registers -clock_pins]
+
+  stock_repair_timing_helper -setup {*}$args
+
+  # Free the HB delay cells for hold only. They give about twice the delay per
+  # area of BUFx2 and three times its delay per cell at FF.
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+
+  # Input ports
+  set_false_path -hold -from $launch_pins
+  stock_repair_timing_helper -hold {*}$args
+  unset_path_exceptions -hold -from $launch_pins
+
+  # From registers
+  set_false_path -hold -to $scan_pins
+  stock_repair_timing_helper -hold -hold_margin $::env(FUNC_HOLD_MARGIN) {*}$args
+  unset_path_exceptions -hold -to $scan_pins
+
+  # Scan links
+  stock_repair_timing_helper -hold -hold_margin $::env(SCAN_HOLD_MARGIN) {*}$args
+  set_dont_use $delay_cells
+  utl::info FLW 960 "hold: repaired at $::env(HOLD_SLACK_MARGIN) ps from input ports,\
+    $::env(FUNC_HOLD_MARGIN) ps from registers and $::env(SCAN_HOLD_MARGIN) ps on [llength $scan_pins] scan links"
+}
+
+# Take the stock helper's place, so that the repair after global route goes by class too
+if {[info commands ::stock_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::stock_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    repair_timing_by_class {*}$args
+  }
+}

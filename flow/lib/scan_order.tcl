@@ -1,0 +1,158 @@
+# Scan chain order by clock leaf
+
+source $::env(PROJECT_ROOT)/flow/lib/scan_map.tcl
+
+# Trace one chain from its scan_in port, through a port buffer if there is one
+proc trace_chain {block port} {
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set entry $net
+  set members {}
+  while {$net ne "NULL" && [llength $members] < 100000} {
+    set next NULL
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next $inst
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set buffer $inst
+      }
+    }
+    if {$next eq "NULL"} {
+      if {[llength $members] == 0 && $buffer ne "NULL"} {
+        set net [[$buffer findITerm Y] getNet]
+        set entry $net
+        continue
+      }
+      break
+    }
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return [list $entry $members]
+}
+
+# Order the flops of a chain so that each leaf's flops follow one another.
+# The leaves keep the order in which the chain first passes them, except that
+# the leaves of the two end flops stay at the ends, near the scan pins.
+proc order_by_leaf {members} {
+  set count [llength $members]
+  set first_leaf [[[lindex $members 0] findITerm CLK] getNet]
+  set last_leaf [[[lindex $members end] findITerm CLK] getNet]
+  set ranks [dict create]
+  set sizes [dict create]
+  set keyed {}
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [lindex $members $index]
+    set leaf [[$inst findITerm CLK] getNet]
+    set group [$leaf getName]
+    if {$leaf eq $first_leaf && $leaf eq $last_leaf} {
+      set group [expr {$index < $count / 2 ? "first" : "last"}]
+    } elseif {$leaf eq $first_leaf} {
+      set group first
+    } elseif {$leaf eq $last_leaf} {
+      set group last
+    }
+    dict incr ranks $group $index
+    dict incr sizes $group
+    lappend keyed [list $group $index $inst]
+  }
+  foreach group [dict keys $ranks] {
+    set mean [expr {double([dict get $ranks $group]) / [dict get $sizes $group]}]
+    dict set ranks $group [expr {$group eq "first" ? -1.0 : $group eq "last" ? double($count) : $mean}]
+  }
+  set sorted [lsort -command [list compare_keys $ranks] $keyed]
+  return [lmap entry $sorted {lindex $entry 2}]
+}
+
+proc compare_keys {ranks left right} {
+  set rank_left [dict get $ranks [lindex $left 0]]
+  set rank_right [dict get $ranks [lindex $right 0]]
+  if {$rank_left != $rank_right} {
+    return [expr {$rank_left < $rank_right ? -1 : 1}]
+  }
+  return [expr {[lindex $left 1] - [lindex $right 1]}]
+}
+
+proc link_length {members} {
+  set length 0
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    lassign [[lindex $members $index] getLocation] x y
+    lassign [[lindex $members $index-1] getLocation] previous_x previous_y
+    incr length [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+  }
+  return $length
+}
+
+proc leaf_changes {members} {
+  set changes 0
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    if {[[[lindex $members $index] findITerm CLK] getNet] ne [[[lindex $members $index-1] findITerm CLK] getNet]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+# Restitch every chain of this level in leaf order and write the test map again
+proc order_chains_by_leaf {} {
+  set block [ord::get_db_block]
+  set first [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+  set orders {}
+  set before 0
+  set after 0
+  set length_before 0
+  set length_after 0
+  for {set port $first} {$port < $first + $::env(SCAN_CHAINS)} {incr port} {
+    lassign [trace_chain $block $port] entry members
+    if {[llength $members] < 2} {
+      utl::error FLW 937 "scan: chain $port traced with [llength $members] flops"
+    }
+
+    # Detach the chain's end and its scan-in pins
+    set out_buffer [$block findInst "scan_out_buffer_$port"]
+    set out_bterm [$block findBTerm "scan_out\[$port\]"]
+    if {$out_buffer ne "NULL"} {
+      [$out_buffer findITerm A] disconnect
+    } else {
+      $out_bterm disconnect
+    }
+    foreach inst $members {
+      [$inst findITerm SI] disconnect
+    }
+
+    # End on a flop whose output reaches no port, so that scan_out keeps a net of its own
+    set ordered [order_by_leaf $members]
+    for {set last [expr {[llength $ordered] - 1}]} {$last > 0} {incr last -1} {
+      if {[llength [[[[lindex $ordered $last] findITerm QN] getNet] getBTerms]] == 0} {
+        break
+      }
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+
+    # Stitch the new order
+    set previous $entry
+    foreach inst $ordered {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    if {$out_buffer ne "NULL"} {
+      [$out_buffer findITerm A] connect $previous
+    } else {
+      $out_bterm connect $previous
+    }
+    incr before [leaf_changes $members]
+    incr after [leaf_changes $ordered]
+    incr length_before [link_length $members]
+    incr length_after [link_length $ordered]
+    lappend orders $ordered
+  }
+  write_scan_map $::env(SCAN_MAP) $::env(DESIGN_NAME) $first $orders
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 936 [format "scan: chains ordered by clock leaf, %d leaf changes before and %d after, links of %.0f um before and %.0f um after" \
+    $before $after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
+  utl::info FLW 938 "scan: test map in $::env(SCAN_MAP)"
+}

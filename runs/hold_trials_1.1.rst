@@ -1,0 +1,84 @@
+Hold repair trials for release 1.1
+==================================
+
+The record of release 1.0's hold buffers found that most of them pay for
+clock skew between scan neighbours on different leaves, that the 20 ps
+``HOLD_SLACK_MARGIN`` binds for the links with little skew, and that the
+partition repaired hold with BUFx2 alone, while the top already used the HB4
+delay cell. Each fix below was first judged on the partition at the clock
+tree stage, from release 1.0's ``3_place.odb`` (run ``rel_2d16826``), at 4
+threads. Hold cells are counted by ``scripts/hold_buffers.tcl`` on the
+stage's ``4_cts.odb``.
+
+Trials
+------
+
+====== ============================================== ====== ===== ===== ====== ==== ======
+trial  change                                         cells  shift ports other bank shared
+====== ============================================== ====== ===== ===== ====== ==== ======
+1.0    release 1.0, one pass at 20 ps, BUFx2          7,196  6,057 859   181    99   914
+e0     HB4 free for hold, functional pass first,      4,374  3,426 265   658    25   0
+       20 ps on both passes
+e1     e0 with the chains ordered by leaf             3,555  2,674 265   592    25   0
+e2     e1 with 5 ps on the scan links                 1,268  431   265   547    25   0
+e4     e2, each leaf taken once on each way           1,808  900   265   620    24   0
+e6     e2 with input ports at 20 ps, registers at     842    430   231   168    13   0
+       10 ps and a 10 ps earliest input arrival
+====== ============================================== ====== ===== ===== ====== ==== ======
+
+"shared" counts the shift-path buffers that also delay a functional or port
+path. In release 1.0 the one mixed pass put 914 of them in front of
+functional fanout, because a buffer that the resizer adds at a flop's output
+takes every failing load of that net, and every later buffer for the same
+scan link goes in front of it. With the scan links set aside until the
+other classes pass, none remain.
+
+HB4xp67 gives 36 to 44 ps at FF for 0.102 um2, against 13 to 15 ps for
+0.073 um2 for BUFx2, so trial e0 needs 40% fewer cells than release 1.0 for
+the same margins. In e0 the functional pass also takes the delay that the
+scan links had carried for functional paths, which is why "other" grows.
+
+Ordering by leaf cut the partition's leaf changes along the chains from
+3,201 to 1,171 (``FLW-0936``). The links grew from 5,338 um to 27,366 um,
+because a leaf's flops are spread along a chain's strip. Taking each leaf
+once on the way out and once on the way back (e4) kept the links to
+13,586 um, but gave 1,838 leaf changes and twice the scan-link buffers, so
+it was not kept. Global route of e2 (run as e3) gave 177,583 um of wire
+against 168,729 um in release 1.0, with no overflow on any layer.
+
+The scan-link margin of 5 ps rests on the gap between the placement
+estimate and extraction, +5.3 ps at the 95th percentile on the partition's
+links and +3.8 ps on the top's. Between registers the gap was +6.0 ps
+(partition) and +10.6 ps (top), so those paths take 10 ps. Paths from input
+ports keep 20 ps, because flat timing reads them worse than each level
+alone. The routed-database ECO, which reads an extraction made as sign-off
+makes it, repairs what is left at 5 ps at both levels.
+
+Setup after the tree was +1.52 ps at the partition in e2 and e6, against
++1.40 ps in release 1.0, and the worst hold slack read +5.01 ps on the
+estimate.
+
+The top
+-------
+
+The top's ordering cut its leaf changes from 1,811 to 664. With e2's
+margins (20 ps on the functional pass, 5 ps on the links) its tree stage
+placed 1,487 hold cells, against 3,907 in release 1.0:
+
+=========== ====== ===== ===== =====
+database    cells  shift ports other
+=========== ====== ===== ===== =====
+1.0         3,907  2,739 1,015 153
+trial t1    1,487  234   1,015 238
+=========== ====== ===== ===== =====
+
+The top's port registers keep 20 ps, and their budgets are the
+specification's, so they stay near 1,015 cells.
+
+What was not tried
+------------------
+
+An order that follows each leaf's clock arrival, so that a link always
+captures earlier than it launches, was not tried, because it would lengthen
+the links further. The partition's own clock tree, whose gated and ungated
+branches part at the ``clk`` port, was left as it is.
