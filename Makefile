@@ -4,6 +4,10 @@
 
 include flow/lib/block.mk
 
+# The partition's ECO repairs setup only where it reads under 20 ps and skews
+# no clock gate, because its setup slack is far larger than the top's.
+gemv_part_ECO_SETTINGS = ECO_SETUP_MARGIN=20 ECO_SKEW_STAGES=0
+
 $(eval $(call flow_block,gemv_part))
 
 -include flow/gemv_top/top.mk

@@ -81,7 +81,8 @@ $(1)-final: $(1)-route
 # It starts again from 6_1_fill.odb, which only the final stage writes, and runs
 # rounds until one finds nothing to mend on the extracted wires, at most ECO_ROUNDS.
 # The slew and load margins are those of the top's placement, for the same gap
-# between the placement estimate and extraction.
+# between the placement estimate and extraction. A level changes any of the
+# settings in B_ECO_SETTINGS.
 ECO_SETTINGS ?= ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_CLOCK_BUFFER=BUFx4f_ASAP7_75t_L ECO_CLOCK_REACH=60 \
 	ECO_SLEW_MARGIN=40 ECO_CAP_MARGIN=30 ECO_SETUP_MARGIN=45 ECO_SKEW_STAGES=3 ECO_HOLD_MARGIN=5
 ECO_ROUNDS ?= 3
@@ -106,7 +107,7 @@ $(1)-eco-rounds:
 	round=1; while :; do \
 		$$($(1)_ORFS) FLOW_VARIANT=$$(ECO_VARIANT) ECO_ROUND=$$$$round ECO_SPEF=$$($(1)_ECO)/6_0_eco_round$$$$round.spef run \
 			RUN_SCRIPT=$$(PROJECT_ROOT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract$$$$round || exit 1; \
-		$$($(1)_ORFS) FLOW_VARIANT=$$(ECO_VARIANT) $$(ECO_SETTINGS) ECO_ROUND=$$$$round ECO_STATUS=$$($(1)_ECO)/eco_status.txt \
+		$$($(1)_ORFS) FLOW_VARIANT=$$(ECO_VARIANT) $$(ECO_SETTINGS) $$($(1)_ECO_SETTINGS) ECO_ROUND=$$$$round ECO_STATUS=$$($(1)_ECO)/eco_status.txt \
 			ECO_SPEF=$$($(1)_ECO)/6_0_eco_round$$$$round.spef run \
 			RUN_SCRIPT=$$(PROJECT_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round$$$$round || exit 1; \
 		status=$$$$(cat $$($(1)_ECO)/eco_status.txt) || exit 1; \

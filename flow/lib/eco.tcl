@@ -185,7 +185,13 @@ if {$round == 1} {
   # The gate's own registers then launch and capture later too, which the top's result buffer affords:
   # its gated registers launched with 196 ps to spare and their outputs had little hold.
   set skewed {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+  set paths {}
+  if {$::env(ECO_SKEW_STAGES) > 0} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
+  } else {
+    utl::info FLW 983 "eco: no clock gate is skewed at this level"
+  }
+  foreach path $paths {
     set pin [get_property $path endpoint]
     set gate [get_full_name [get_cells -of_objects $pin]]
     if {[get_property $pin lib_pin_name] ne "ENA" || [lsearch -exact $skewed $gate] >= 0} {
