@@ -90,6 +90,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export FUNC_HOLD_MARGIN = 10
 export SCAN_HOLD_MARGIN = 5
+# Setup margins of the hold repair (flow/lib/hold.tcl). An HB4xp67 adds about
+# 110 ps at SS for 40 ps at FF, and the resizer weighs a hold cell's cost to
+# setup by the hold deficit alone, so a delay cell needs 130 ps of setup slack
+# and a BUFx2 (30 ps at SS) 40 ps.
+export HOLD_SETUP_MARGIN = 130
+export HOLD_BUFFER_SETUP_MARGIN = 40
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/hold.tcl
 
 # Routing: M8 and M9 carry only the grid
