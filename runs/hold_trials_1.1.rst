@@ -75,6 +75,54 @@ trial t1    1,487  234   1,015 238
 The top's port registers keep 20 ps, and their budgets are the
 specification's, so they stay near 1,015 cells.
 
+Partition to sign-off
+---------------------
+
+Run ``p11_dev1`` built the partition with e6's settings at commit c2119b8,
+from synthesis through the routed-database ECO, at 8 threads. Detailed
+route took 67 minutes and left no marker. The ECO's first round read the
+extraction at +12.4 ps setup and +2.0 ps hold and left the database as it
+was. ``signoff run`` passed every check but ``record``, which compares the
+figures with release 1.0's, and every own check passed.
+
+================================ ============= ============
+figure                           release 1.0   p11_dev1
+================================ ============= ============
+cells as placed                  29,212        22,610
+hold cells                       7,593         987
+cell area                        3,994.5 um2   3,541.9 um2
+wire length                      127,420 um    138,930 um
+setup slack, SS                  +34.3 ps      +12.4 ps
+hold slack, FF                   +9.6 ps       +2.0 ps
+power, workload at TT (estimate) 41.62 mW      41.14 mW
+power, BIST at TT (estimate)     28.85 mW      28.81 mW
+SLVT share                       7.7%          9.9%
+================================ ============= ============
+
+Of the 987 hold cells 509 sit on scan links, 232 at port registers, 13 at
+bank inputs and 233 between registers, and none delays a functional path
+for a scan link. The worst hold paths are scan links, at +2.0 ps.
+
+Setup fell by 22 ps, and the worst path shows why::
+
+    0.9033 v _24839_/Y (MAJx2_ASAP7_75t_SL)
+    1.0111 v hold3094/Y (HB4xp67_ASAP7_75t_R)
+    1.0398 v _24840_/Y (XNOR2x2_ASAP7_75t_SL)
+    1.1524 v hold3095/Y (HB4xp67_ASAP7_75t_R)
+    1.1527 v u_drain.psum_data[63]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+    0.0124   slack (MET)
+
+The two HB4 cells were added after global route, on a path that had 233 ps
+of setup slack before them. The resizer admits a hold cell where the setup
+slack exceeds the hold deficit, but an HB4 costs 108 to 113 ps at SS for
+about 40 ps at FF. 95 of the 112 paths under 60 ps of setup slack carried a
+hold cell, through 15 cells in all. Each class is therefore repaired first
+with the HB cells where 130 ps of setup slack remain and then with BUFx2
+where 40 ps remain. Global route of that flow from e8's tree put no hold cell
+on a path with less than 100 ps of setup slack, read on placement
+estimates at SS, and its worst setup path read +50.2 ps against +27.5 ps,
+for 993 hold cells against 987.
+
 What was not tried
 ------------------
 
