@@ -85,19 +85,19 @@ extraction at +12.4 ps setup and +2.0 ps hold and left the database as it
 was. ``signoff run`` passed every check but ``record``, which compares the
 figures with release 1.0's, and every own check passed.
 
-================================ ============= ============
-figure                           release 1.0   p11_dev1
-================================ ============= ============
-cells as placed                  29,212        22,610
-hold cells                       7,593         987
-cell area                        3,994.5 um2   3,541.9 um2
-wire length                      127,420 um    138,930 um
-setup slack, SS                  +34.3 ps      +12.4 ps
-hold slack, FF                   +9.6 ps       +2.0 ps
-power, workload at TT (estimate) 41.62 mW      41.14 mW
-power, BIST at TT (estimate)     28.85 mW      28.81 mW
-SLVT share                       7.7%          9.9%
-================================ ============= ============
+================================ ============= ============ ============
+figure                           release 1.0   p11_dev1     p11_dev2
+================================ ============= ============ ============
+cells as placed                  29,212        22,610       22,616
+hold cells                       7,593         987          993
+cell area                        3,994.5 um2   3,541.9 um2  3,542.2 um2
+wire length                      127,420 um    138,930 um   138,951 um
+setup slack, SS                  +34.3 ps      +12.4 ps     +27.9 ps
+hold slack, FF                   +9.6 ps       +2.0 ps      +0.7 ps
+power, workload at TT (estimate) 41.62 mW      41.14 mW     41.13 mW
+power, BIST at TT (estimate)     28.85 mW      28.81 mW     28.81 mW
+SLVT share                       7.7%          9.9%         9.9%
+================================ ============= ============ ============
 
 Of the 987 hold cells 509 sit on scan links, 232 at port registers, 13 at
 bank inputs and 233 between registers, and none delays a functional path
@@ -122,6 +122,16 @@ where 40 ps remain. Global route of that flow from e8's tree put no hold cell
 on a path with less than 100 ps of setup slack, read on placement
 estimates at SS, and its worst setup path read +50.2 ps against +27.5 ps,
 for 993 hold cells against 987.
+
+Run ``p11_dev2`` built the partition with that flow at commit 57f8ad2, in a
+clean build folder at 8 threads. Sign-off again passed every check but
+``record``, which now differs only in cell area and wire length, and every
+own check passed. Setup came back to +27.9 ps on a multiplier path with no
+hold cell. 17 BUFx2 took the hold repairs that the HB cells were refused.
+The worst hold paths are scan links, at +0.7 to
++4.2 ps at FF, which the 5 ps margin on the estimate leaves after
+extraction. The ECO's first round read +0.7 ps and left the database as it
+was, so no partition route was repeated.
 
 What was not tried
 ------------------
