@@ -133,6 +133,33 @@ The worst hold paths are scan links, at +0.7 to
 extraction. The ECO's first round read +0.7 ps and left the database as it
 was, so no partition route was repeated.
 
+Top to sign-off
+---------------
+
+Run ``t11_dev2`` built the top at commit 57f8ad2 against the views of
+``p11_dev1``, at 8 threads. The tree stage placed 1,331 hold cells and
+global route 1,544. The ECO's first round read -5.8 ps setup and +2.3 ps
+hold on the extraction, skewed the same four clock gates as in release 1.0,
+added 31 hold buffers and rerouted 140 nets with 8,614 neighbours, and its
+second round left the database as it was. The whole ECO took 92 minutes.
+Sign-off's timing passed in every mode and corner, with setup +39.9 ps at SS
+and hold +3.3 ps (``shift``, SS).
+
+The top places 14,017 cells, of them 1,575 hold cells: 316 on scan links,
+977 at port registers and 282 between registers. One BUFx2 that the ECO's
+mixed hold repair put on a scan link also delays a functional path, so the
+ECO now repairs the scan links after the other paths as well. That change
+was not run before this record was written.
+
+Flat timing of ``t11_dev2`` with ``p11_dev1`` passed in the modes and
+corners that had ended when this record was written: setup +12.4 ps at SS
+(the partition's own path, which ``p11_dev2`` moved to +27.9 ps) and hold
++2.0 ps at FF. With ``p11_dev2``'s 22,616 cells the engine places
+4 x 22,616 + 14,017 = 104,481 cells, against 105,000 and release 1.0's
+133,450. These counts were taken from the databases by the categories of
+``placed_cells`` (every cell but taps, fill and decaps), not yet from the
+sign-off report of the top.
+
 What was not tried
 ------------------
 

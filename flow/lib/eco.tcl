@@ -218,6 +218,11 @@ if {$round == 1} {
     utl::info FLW 982 "eco: clock gate $gate given $::env(ECO_SKEW_STAGES) clock buffers ahead of CLK, its enable at [format %.1f [get_property $path slack]] ps"
   }
 }
+# Repair hold on the scan links last, so that their buffers go on the scan-in side alone
+set scan_pins [get_pins -quiet -hierarchical */SI]
+set_false_path -hold -to $scan_pins
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+unset_path_exceptions -hold -to $scan_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize the new and resized cells only
