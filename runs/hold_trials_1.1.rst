@@ -160,6 +160,13 @@ corners that had ended when this record was written: setup +12.4 ps at SS
 ``placed_cells`` (every cell but taps, fill and decaps), not yet from the
 sign-off report of the top.
 
+Sign-off of ``t11_dev2`` fails its ``rtl`` check: "4 of 3547 registers' next
+states differ from the RTL: u_axi_regs.bresp_error, u_axi_regs.bvalid_q,
+u_axi_regs.wait_ack, u_wt_ingress.spine_data[460]". Release 1.0's top passed
+it with the same RTL, so a change of this flow or of its ECO altered logic
+in the top, or made it unprovable. The cause was not found when this record
+was written, and release 1.1 must not be built until it is.
+
 What was not tried
 ------------------
 
