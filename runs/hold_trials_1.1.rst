@@ -162,10 +162,18 @@ sign-off report of the top.
 
 Sign-off of ``t11_dev2`` fails its ``rtl`` check: "4 of 3547 registers' next
 states differ from the RTL: u_axi_regs.bresp_error, u_axi_regs.bvalid_q,
-u_axi_regs.wait_ack, u_wt_ingress.spine_data[460]". Release 1.0's top passed
-it with the same RTL, so a change of this flow or of its ECO altered logic
-in the top, or made it unprovable. The cause was not found when this record
-was written, and release 1.1 must not be built until it is.
+u_axi_regs.wait_ack, u_wt_ingress.spine_data[460]". The gate-level runs
+of the final netlist failed as well, with wrong result words. The cause is
+the chain order. At the top a chain ends on the port itself, and the net of
+the last flop carries the port's name. When the order moved that flop
+inside the chain, its net kept the name ``scan_out[94]`` without the port,
+and the written netlist joined it to the port, so that
+``u_wt_ingress.data_q[460]`` fed ``spine_data[460]`` from another flop. The
+partition ends its chains on a buffer and was not affected. The order now
+renames such a net and gives the port's name to the new last flop's net.
+Read on the top's placed database, the earlier order left five nets named
+like a ``scan_out`` port without it and the corrected one none. The top was
+not built again with the correction before this record was written.
 
 What was not tried
 ------------------

@@ -112,13 +112,19 @@ proc order_chains_by_leaf {} {
       utl::error FLW 937 "scan: chain $port traced with [llength $members] flops"
     }
 
-    # Detach the chain's end and its scan-in pins
+    # Detach the chain's end and its scan-in pins.
+    # A net that keeps the port's name after losing the port would be joined
+    # to the port in the written netlist, so it is renamed.
     set out_buffer [$block findInst "scan_out_buffer_$port"]
     set out_bterm [$block findBTerm "scan_out\[$port\]"]
     if {$out_buffer ne "NULL"} {
       [$out_buffer findITerm A] disconnect
     } else {
+      set old_net [$out_bterm getNet]
       $out_bterm disconnect
+      if {[$old_net getName] eq [$out_bterm getName]} {
+        $old_net rename "[[lindex $members end] getName]_scan_qn"
+      }
     }
     foreach inst $members {
       [$inst findITerm SI] disconnect
@@ -143,6 +149,7 @@ proc order_chains_by_leaf {} {
       [$out_buffer findITerm A] connect $previous
     } else {
       $out_bterm connect $previous
+      $previous rename [$out_bterm getName]
     }
     incr before [leaf_changes $members]
     incr after [leaf_changes $ordered]
