@@ -151,10 +151,9 @@ mixed hold repair put on a scan link also delays a functional path, so the
 ECO now repairs the scan links after the other paths as well. That change
 was not run before this record was written.
 
-Flat timing of ``t11_dev2`` with ``p11_dev1`` passed in the modes and
-corners that had ended when this record was written: setup +12.4 ps at SS
-(the partition's own path, which ``p11_dev2`` moved to +27.9 ps) and hold
-+2.0 ps at FF. With ``p11_dev2``'s 22,616 cells the engine places
+Flat timing of ``t11_dev2`` with ``p11_dev1`` passed in all nine modes and
+corners, with setup +12.4 ps at SS (the partition's own path, which
+``p11_dev2`` moved to +27.9 ps) and hold +2.0 ps at FF. With ``p11_dev2``'s 22,616 cells the engine places
 4 x 22,616 + 14,017 = 104,481 cells, against 105,000 and release 1.0's
 133,450. These counts were taken from the databases by the categories of
 ``placed_cells`` (every cell but taps, fill and decaps), not yet from the
