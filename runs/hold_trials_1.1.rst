@@ -174,6 +174,14 @@ Read on the top's placed database, the earlier order left five nets named
 like a ``scan_out`` port without it and the corrected one none. The top was
 not built again with the correction before this record was written.
 
+Run ``t11_dev3`` built the top again at commit dcc0d7a, from synthesis
+through the tree stage at 4 threads, against the same views of
+``p11_dev1``. The tree stage placed 1,331 hold cells (258 on scan links,
+946 at port registers, 127 between registers, none shared). Sign-off's
+``rtl`` check (7 of 7 items) and its gate-level runs (24 of 24) then passed
+on the tree stage's database, given to ``signoff run --only`` as the final
+one with ``-D results=``. The routed top was not built in that run.
+
 What was not tried
 ------------------
 
