@@ -32,3 +32,5 @@ rel_2d16826_part,gemv_part,signoff,34.3,0,9.6,,0,3994,29212,2d16826,release run:
 rel_2d16826_part_mbist,gemv_part,signoff,,,,,,,,2d16826,power and drop in mbist on the BIST run: 28.85 mW; drop 0.59% VDD and 0.28% VSS (estimates)
 rel_2d16826_top,gemv_top,signoff,26.6,0,7.6,,0,2641,16602,2d16826,same run; ECO round 1 skews four clock gates and round 2 leaves the database as it is; SIGNOFF PASS; --release PASS; drop 0.58% VDD and 0.66% VSS (estimates)
 rel_2d16826_top_mbist,gemv_top,signoff,,,,,,,,2d16826,power and drop in mbist on the BIST run: 174.7 mW; drop 0.58% VDD and 0.57% VSS (estimates)
+rel_660f6d1_part,gemv_part,signoff,27.9,0,0.7,,0,3542,22616,660f6d1,release 1.1 run: make signoff NUM_CORES=14 from a clean checkout with an empty build folder; detailed route 39 min; ECO round 1 clean; SIGNOFF PASS; --release PASS; drop 0.60% VDD and 0.43% VSS (estimates)
+rel_660f6d1_part_mbist,gemv_part,signoff,,,,,,,,660f6d1,power and drop in mbist on the BIST run: 28.81 mW; drop 0.60% VDD and 0.28% VSS (estimates)
