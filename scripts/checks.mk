@@ -102,6 +102,17 @@ check-own-flat-timing:
 	    || { $(OWN_WORST); }; \
 	done; done; exit $$status
 
+# Flow test of the chain order by clock leaf on two hand-written chains: one with a
+# repeater on a link, restitched whole, and one that seems to stop short of its port,
+# which the order must refuse
+.PHONY: test-scan-order
+test-scan-order:
+	@mkdir -p build/tests; status=0; for case in buffered inverted; do \
+	  TEST_CASE=$$case TEST_OUT=build/tests PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    timeout 300 $(OWN_OPENROAD) scripts/test_scan_order.tcl > build/tests/scan_order_$$case.log 2>&1 || status=1; \
+	  grep -h '^TEST' build/tests/scan_order_$$case.log || { echo "TEST FAIL scan order ($$case): no verdict, log build/tests/scan_order_$$case.log"; status=1; }; \
+	done; exit $$status
+
 # Every script on its bad input must report a miss (exit 1), not pass and not fail to run
 OWN_FAULTS = build/checks/faults
 check-own-faults:

@@ -59,6 +59,9 @@ start flow bash -c "make ci-flow && \
 start model make model
 start own_check_faults make check-own-faults
 
+# Flow test of the chain order by clock leaf
+start scan_order make test-scan-order
+
 finish
 
 echo "ci: $passed passed, $failed failed"

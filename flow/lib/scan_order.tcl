@@ -2,37 +2,122 @@
 
 source $::env(PROJECT_ROOT)/flow/lib/scan_map.tcl
 
-# Trace one chain from its scan_in port, through a port buffer if there is one
-proc trace_chain {block port} {
-  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
-  set entry $net
-  set members {}
-  while {$net ne "NULL" && [llength $members] < 100000} {
-    set next NULL
-    set buffer NULL
+# The SI pins and the buffers that a net reaches, directly or through buffers.
+# Placement's repair puts repeaters on some scan links, so a link can pass
+# through buffers anywhere along the chain, not only at its scan_in port.
+proc reached_through_buffers {net} {
+  set flops {}
+  set buffers {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next $inst
-      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        set buffer $inst
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend buffers $inst
+          lappend nets $output
+        }
       }
     }
-    if {$next eq "NULL"} {
-      if {[llength $members] == 0 && $buffer ne "NULL"} {
-        set net [[$buffer findITerm Y] getNet]
-        set entry $net
-        continue
-      }
+  }
+  return [list $flops $buffers]
+}
+
+# Trace one chain from its scan_in port, through any buffers on its links.
+# Returns the net at the first flop's SI, the flops, and the buffers passed.
+proc trace_chain {block port} {
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set members {}
+  set link_buffers {}
+  while {$net ne "NULL" && [llength $members] < 100000} {
+    lassign [reached_through_buffers $net] flops buffers
+    if {[llength $flops] > 1} {
+      utl::error FLW 944 "scan: chain $port forks after [llength $members] flops"
+    }
+    if {[llength $flops] == 0} {
       break
+    }
+    set next [lindex $flops 0]
+    # Only the buffers on the way to the next flop belong to the link
+    foreach buffer $buffers {
+      lappend link_buffers $buffer
     }
     lappend members $next
     set net [[$next findITerm QN] getNet]
   }
-  return [list $entry $members]
+  if {[llength $members] == 0} {
+    return [list NULL {} {}]
+  }
+  return [list [[[lindex $members 0] findITerm SI] getNet] $members $link_buffers]
+}
+
+# True when a net reaches the chain's scan_out port or its port buffer, directly or through buffers
+proc reaches_scan_out {block net port} {
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$port\]"} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst getName] eq "scan_out_buffer_$port"} {
+        return 1
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Take off a buffer that the restitched chain left with no load
+proc remove_unloaded_buffers {buffers} {
+  set removed 0
+  foreach buffer [lsort -unique $buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  return $removed
 }
 
 # Order the flops of a chain so that each leaf's flops follow one another.
@@ -106,10 +191,15 @@ proc order_chains_by_leaf {} {
   set after 0
   set length_before 0
   set length_after 0
+  set removed 0
   for {set port $first} {$port < $first + $::env(SCAN_CHAINS)} {incr port} {
-    lassign [trace_chain $block $port] entry members
+    lassign [trace_chain $block $port] entry members link_buffers
     if {[llength $members] < 2} {
       utl::error FLW 937 "scan: chain $port traced with [llength $members] flops"
+    }
+    # A chain that stops short of its port would be restitched in part and fork
+    if {![reaches_scan_out $block [[[lindex $members end] findITerm QN] getNet] $port]} {
+      utl::error FLW 945 "scan: chain $port traced to [llength $members] flops does not reach scan_out\[$port\]"
     }
 
     # Detach the chain's end and its scan-in pins.
@@ -151,6 +241,7 @@ proc order_chains_by_leaf {} {
       $out_bterm connect $previous
       $previous rename [$out_bterm getName]
     }
+    incr removed [remove_unloaded_buffers $link_buffers]
     incr before [leaf_changes $members]
     incr after [leaf_changes $ordered]
     incr length_before [link_length $members]
@@ -161,5 +252,6 @@ proc order_chains_by_leaf {} {
   set dbu [$block getDbUnitsPerMicron]
   utl::info FLW 936 [format "scan: chains ordered by clock leaf, %d leaf changes before and %d after, links of %.0f um before and %.0f um after" \
     $before $after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
+  utl::info FLW 946 "scan: $removed link buffers left without a load were removed"
   utl::info FLW 938 "scan: test map in $::env(SCAN_MAP)"
 }
