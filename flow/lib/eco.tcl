@@ -218,10 +218,14 @@ if {$round == 1} {
     utl::info FLW 982 "eco: clock gate $gate given $::env(ECO_SKEW_STAGES) clock buffers ahead of CLK, its enable at [format %.1f [get_property $path slack]] ps"
   }
 }
-# Repair hold on the scan links last, so that their buffers go on the scan-in side alone
+# Repair hold on the scan links last, so that their buffers go on the scan-in side alone.
+# Functional and port paths take a margin of their own: on the top, the reroute of the
+# neighbouring nets after each round moved a repaired endpoint's hold slack by up to
+# 12.5 ps (u_result_buffer.spare_data[240]/D, from at least +5.0 ps to -7.5 ps, as one of
+# its data nets lost 6 fF), so a 5 ps margin left a new miss after every round.
 set scan_pins [get_pins -quiet -hierarchical */SI]
 set_false_path -hold -to $scan_pins
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_FUNC)
 unset_path_exceptions -hold -to $scan_pins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
