@@ -2,12 +2,14 @@
 
 source $::env(PROJECT_ROOT)/flow/lib/scan_map.tcl
 
-# The SI pins and the buffers that a net reaches, directly or through buffers.
-# Placement's repair puts repeaters on some scan links, so a link can pass
-# through buffers anywhere along the chain, not only at its scan_in port.
+# The SI pins, the buffers and the ports that a net reaches, directly or
+# through buffers. Placement's repair puts repeaters on some scan links, so a
+# link can pass through buffers anywhere along the chain, not only at its
+# scan_in port.
 proc reached_through_buffers {net} {
   set flops {}
   set buffers {}
+  set ports {}
   set nets [list $net]
   set seen [dict create]
   while {[llength $nets] > 0} {
@@ -16,6 +18,9 @@ proc reached_through_buffers {net} {
       continue
     }
     dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -32,7 +37,7 @@ proc reached_through_buffers {net} {
       }
     }
   }
-  return [list $flops $buffers]
+  return [list $flops $buffers $ports]
 }
 
 # Trace one chain from its scan_in port, through any buffers on its links.
@@ -63,38 +68,11 @@ proc trace_chain {block port} {
   return [list [[[lindex $members 0] findITerm SI] getNet] $members $link_buffers]
 }
 
-# True when a net reaches the chain's scan_out port or its port buffer, directly or through buffers
-proc reaches_scan_out {block net port} {
-  set nets [list $net]
-  set seen [dict create]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$port\]"} {
-        return 1
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[$inst getName] eq "scan_out_buffer_$port"} {
-        return 1
-      }
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      }
-    }
-  }
-  return 0
+# True when a net reaches the chain's scan_out port, directly or through
+# buffers such as its port buffer
+proc reaches_scan_out {net port} {
+  lassign [reached_through_buffers $net] flops buffers ports
+  return [expr {"scan_out\[$port\]" in $ports}]
 }
 
 # Take off a buffer that the restitched chain left with no load
@@ -198,7 +176,7 @@ proc order_chains_by_leaf {} {
       utl::error FLW 937 "scan: chain $port traced with [llength $members] flops"
     }
     # A chain that stops short of its port would be restitched in part and fork
-    if {![reaches_scan_out $block [[[lindex $members end] findITerm QN] getNet] $port]} {
+    if {![reaches_scan_out [[[lindex $members end] findITerm QN] getNet] $port]} {
       utl::error FLW 945 "scan: chain $port traced to [llength $members] flops does not reach scan_out\[$port\]"
     }
 
