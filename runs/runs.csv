@@ -34,3 +34,6 @@ rel_2d16826_top,gemv_top,signoff,26.6,0,7.6,,0,2641,16602,2d16826,same run; ECO 
 rel_2d16826_top_mbist,gemv_top,signoff,,,,,,,,2d16826,power and drop in mbist on the BIST run: 174.7 mW; drop 0.58% VDD and 0.57% VSS (estimates)
 rel_660f6d1_part,gemv_part,signoff,27.9,0,0.7,,0,3542,22616,660f6d1,release 1.1 run: make signoff NUM_CORES=14 from a clean checkout with an empty build folder; detailed route 39 min; ECO round 1 clean; SIGNOFF PASS; --release PASS; drop 0.60% VDD and 0.43% VSS (estimates)
 rel_660f6d1_part_mbist,gemv_part,signoff,,,,,,,,660f6d1,power and drop in mbist on the BIST run: 28.81 mW; drop 0.60% VDD and 0.28% VSS (estimates)
+rel_660f6d1_top,gemv_top,signoff,44.6,0,-7.5,,0,2423,14239,660f6d1,same run; three ECO rounds each left a new hold miss; SIGNOFF FAIL on slack (hold -7.5 ps at FF) and the own scan chain check failed (3 chains forked by the chain order); 104703 cells as placed in all; drop 0.57% VDD and 0.63% VSS (estimates)
+rel_660f6d1_top_mbist,gemv_top,signoff,,,,,,,,660f6d1,power and drop in mbist on the BIST run: 172.7 mW; drop 0.57% VDD and 0.54% VSS (estimates)
+eco_t1_top,gemv_top,signoff,43.2,0,3.0,,0,2435,14392,2cc9f11,trial on a copy of rel_660f6d1's routed top (its chains still forked): the ECO alone with a 15 ps hold margin on functional and port paths; round 3 clean; sign-off passes every design check and fails only record (release 1.0's figures); 104856 cells as placed in all

@@ -1,12 +1,229 @@
 Sign-off runs of both levels
 ============================
 
-``make signoff NUM_CORES=8`` was run three times, each on the 15-core
-machine. The first two, at commits 7cb1370 (``rel_7cb1370``, a clean
-checkout with an empty build folder) and 440626d (``rel_440626d``, the same
-build folder), ended with status 1 and are kept below for their findings.
-The third, ``rel_2d16826``, is the release run: it ran at commit 2d16826 in a
-new clean checkout with an empty build folder and ended with status 0.
+``make signoff`` was run five times, each on the 15-core machine. For
+release 1.0 it ran three times at 8 cores. The first two, at commits 7cb1370
+(``rel_7cb1370``, a clean checkout with an empty build folder) and 440626d
+(``rel_440626d``, the same build folder), ended with status 1 and are kept
+below for their findings. The third, ``rel_2d16826``, is release 1.0's run:
+it ran at commit 2d16826 in a new clean checkout with an empty build folder
+and ended with status 0.
+
+For release 1.1 it ran twice, each in a new clean checkout with an empty
+build folder. ``rel_dcc0d7a`` (commit dcc0d7a, 8 cores) was cut off by a
+machine stop during the top's second ECO round. ``rel_660f6d1`` (commit
+660f6d1, which adds only the report excerpt writer to dcc0d7a, 14 cores) is
+release 1.1's run.
+
+Run rel_660f6d1
+---------------
+
+``make signoff NUM_CORES=14 SIGNOFF_RECORD=--record``, started at 17:04 and
+ended at 20:56 with status 1 (3 h 52 min). The partition passed; the top
+failed sign-off on hold and the project's scan chain check, so release 1.1
+was not made from this run. Beside the run ran the partition's release run,
+and, once the top had failed, the probes and trials below. Times come from
+``build/signoff_steps.csv``.
+
+=================== ========= ====== ================================================
+step                wall time status note
+=================== ========= ====== ================================================
+gemv_part-eco       53 m 37 s pass   partition from RTL to GDS, detailed route
+                                     38 m 46 s (14 threads); the ECO's round 1
+                                     read setup +17.6 ps and hold +0.7 ps and left
+                                     the database as it was
+gemv_top-views      1 m 7 s   pass
+gemv_part-signoff   16 m 23 s pass   SIGNOFF PASS, 28 checks and the record written;
+                                     mbist power and drop; own checks; beside the
+                                     top's flow
+gemv_top-eco        2 h 20 m  pass   top from RTL to GDS (detailed route 21 m 29 s),
+                                     then three ECO rounds (detailed route 27.8,
+                                     37.1 and 19.2 min)
+gemv_top-signoff    18 m 38 s fail   SIGNOFF FAIL on ``slack`` alone (28 checks
+                                     pass): hold -7.5 ps at FF in func, mbist and
+                                     shift; mbist power and drop pass; own checks:
+                                     scan chains fail, the others pass
+check-own-flat-...  6 m 37 s  fail   hold -7.5 ps at FF in func and mbist (the same
+                                     path); setup +27.9 ps at SS
+check-own-cell-...  1 s       pass   4 x 22,616 + 14,239 = 104,703 cells as placed,
+                                     limit 105,000
+handoff             11 m 11 s pass   every view of both levels read back; the test
+                                     maps compared with the written netlists (of
+                                     the forked chains too, since the map listed
+                                     them short)
+record              3 s       pass   hold buffers by class
+total               3 h 52 m
+=================== ========= ====== ================================================
+
+``signoff run signoff/gemv_part.toml --release`` on the partition's database
+passed (SIGNOFF PASS, 29 checks, release bars applied). The partition came
+out as in ``rel_dcc0d7a`` at 8 cores, figure for figure (22,616 cells,
+138,951 um of wire, setup +27.9 ps, hold +0.7 ps), and so did the top's
+first ECO round.
+
+The top's hold
+~~~~~~~~~~~~~~
+
+The top's ECO ran all three of its rounds, each judged on its own
+extraction:
+
+===== ================= ============= ======= ============= ========
+round hold, setup read  new or        touched rerouted      detailed
+      by the ECO        resized cells nets    neighbours    route
+===== ================= ============= ======= ============= ========
+1     -10.4, +0.5 ps    124           245     10,191        27.8 min
+2     -1.1, +54.4 ps    27            54      7,956 + 2,962 37.1 min
+3     -5.9, +48.5 ps    26            52      4,485         19.2 min
+===== ================= ============= ======= ============= ========
+
+Round 1 also read 7 slew misses (the worst on a ``scan_out`` port): it
+buffered the 16 ports ``scan_out[80]`` to ``scan_out[95]`` at their pins,
+mended 4 slew nets, skewed the result buffer's 4 split clock gates with 3
+clock buffers each, and placed 77 hold buffers. Rounds 2 and 3 placed hold
+buffers only, for misses at ``u_result_buffer.spare_data[214]/D`` and
+``u_result_buffer.spare_data[202]/D``. In round 2 the detailed route stopped
+on a pin without access (DRT-1231) and was run again with the nets of every
+cell within 20 um of the new ones taken off. The stage stops after its third
+round and leaves that round's result to sign-off.
+
+Sign-off read 4 endpoints under 0 at FF, the worst
+``u_result_buffer.gen_buffer[3].entry[3][48]/QN`` to
+``u_result_buffer.spare_data[240]/D`` at -7.5 ps (TNS -12.9 ps), in func,
+mbist and shift. One more ECO round's check on the final database, run by
+hand in a copy of the build folder, read the same -7.537 ps and -12.862 ps
+TNS, so the ECO's extraction agrees with sign-off's here, and the miss comes
+from the last reroute, not from a gap between the two. The capture clock of
+``spare_data[240]`` reaches it through ``clkbuf_leaf_124_core_clk_regs``,
+whose leaf is 85 um from its parent buffer, but the clock nets changed
+little between the rounds (``clknet_4_5_0_core_clk_regs`` 18.50, 18.44,
+18.76 and 18.76 fF in the extractions before rounds 1, 2, 3 and after
+round 3). The data net of the path, driven by ``_08100_`` (OA211x2), read
+19.4, 18.0 and 18.0 fF before rounds 1 to 3 and 12.0 fF after round 3: the
+last reroute shortened it. The endpoint's slack moved by at least 12.5 ps,
+from at least the round's repair margin of +5.0 ps to -7.5 ps; how much of
+that is the data net and how much the clock wires was not split. So a
+round's reroute of thousands of neighbouring nets can move a repaired
+endpoint by more than its 5 ps margin, which is why rounds 1 to 3 each left
+a new miss.
+
+The ECO now repairs functional and port paths with a margin of their own,
+``ECO_HOLD_MARGIN_FUNC`` = 15 ps, and the scan links still with 5 ps. At FF
+178 functional endpoints of the failing top read under 15 ps (91 under
+10 ps, 11 under 5 ps); sign-off's scan links did not miss in any round.
+
+The top's scan chains
+~~~~~~~~~~~~~~~~~~~~~
+
+The project's scan chain check failed on the top with 332 misses: chains 82,
+86 and 95 fork after 113, 115 and 125 flops, where their ``scan_out`` port
+hangs on a link, and 326 flops are on no chain. The fork is there from the
+clock tree stage on (``4_cts.odb``), not from the ECO: the chain order by
+clock leaf traced each chain from its port and followed a buffer only at the
+scan-in port, so it stopped at the first repeater that placement's repair
+had put on a link. It then restitched the part it had traced and hung the
+port on its last flop, and the rest of the chain stayed on the old link.
+Sign-off's ``rtl`` check compares the netlists with ``scan_en`` at 0 and
+leaves ``scan_out`` out, and the project's shift simulation follows the
+test map, which listed the short chains, so both passed. The order now
+follows a link through buffers anywhere, stops the flow when a traced chain
+does not reach its port, and removes link buffers that the new order leaves
+without a load. On the run's placed top (``3_place.odb``) the corrected
+order restitches all 96 chains, removes 5 such buffers, and the project's
+scan chain check passes (3,520 flops on chains, 4 exempt). ``make
+test-scan-order`` runs the same order on two hand-written chains.
+
+Trials of the two corrections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both ran on copies of this run's build folder, at 10 and 8 threads beside
+each other, and are not release runs.
+
+``eco_t1``: the top's ECO stage alone (``make gemv_top-eco-steps``) with
+``ECO_HOLD_MARGIN_FUNC`` = 15 ps, from the run's routed top (whose chains
+are still forked), then ``signoff run`` on the top:
+
+===== ================= ============= ======= ============= ========
+round hold, setup read  new or        touched rerouted      detailed
+      by the ECO        resized cells nets    neighbours    route
+===== ================= ============= ======= ============= ========
+1     -10.4, +0.5 ps    234           460     11,982        30.7 min
+2     -6.5, +50.8 ps    96            192     11,578        40.8 min
+3     +3.0, +46.8 ps    none, clean
+===== ================= ============= ======= ============= ========
+
+Round 2 found 120 endpoints under 0 (against 10 in the run's round 2) and
+repaired them to 15 ps; its reroute left them at +3.0 ps or more, and round
+3 left the database as it was. ``signoff run`` on that top then passed
+every check of the design (29, among them slack, electrical, drc, rtl,
+gatesim and mutants) and failed only ``record``, whose cell area (2,434.6
+against 2,641 um2) and wire length (285,883 against 268,170 um) come from
+release 1.0: setup +43.2 ps at SS, hold +3.0 ps at FF, +6.9 ps at TT and
++9.2 ps at SS, 14,392 cells as placed (4 x 22,616 + 14,392 = 104,856). The
+own checks were not run on it, as its chains are forked. The ECO repairs hold with
+BUFx2, because it keeps the flow's dont-use list, in which the HB4 delay
+cell is barred; the top's final database holds 1,855 hold cells (351 on
+shift paths, 1,009 at port registers, 495 other; 286 BUFx2 and 1,569
+HB4xp67), 153 more than the run's.
+
+``eco_t2``: the top again from RTL (the stage stamps name the build folder,
+so the copy ran from synthesis) with both corrections. Its placement is the
+run's. At the clock tree stage the corrected order restitched all 96
+chains, removed 5 link buffers left without a load, and the project's scan
+chain check passed on ``4_cts.odb``; the stage placed 1,258 hold cells
+(202 on shift paths, 922 at port registers, 134 other), against the run's
+1,328 (270 on shift paths), because the three chains are now ordered whole.
+Its ECO's round 1 read hold -10.1 ps and setup -21.6 ps in its own view,
+placed 214 new or resized cells and rerouted 11,165 neighbouring nets
+(detailed route 37.9 min); round 2 then read hold -10.2 ps at 96 endpoints,
+all of them registers of the result buffer that round 1 had repaired to
+15 ps or more. Its later rounds and its sign-off did not finish in this
+session, so the 15 ps margin converged in one trial of two.
+
+Every miss of both trials and of the run sits on the result buffer's
+registers ``spare_data`` and ``head_data``, whose hold paths start at the
+buffer's gated entry registers. On the run's failing path the launch clock
+reaches ``gen_buffer[3].entry[3][48]`` at 257.9 ps and the capture clock
+reaches ``spare_data[240]`` at 369.7 ps at FF, through a leaf buffer 85 um
+from its parent: 112 ps of skew, which the path's own gates and hold cells
+must cover and which a reroute moves. The ECO's margin treats the effect;
+the skew between the result buffer's gated and ungated trees is its cause,
+and it is not corrected.
+
+
+Run rel_dcc0d7a
+---------------
+
+``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record``, started at 11:29. The
+machine stop took its build folder and logs; the figures below were read
+from them while the run went on.
+
+=================== ========= ====== ================================================
+step                wall time status note
+=================== ========= ====== ================================================
+gemv_part-eco       1 h 45 m  pass   route stage 88 m 55 s, detailed route 81 m 24 s
+                                     (8 threads); the ECO's round 1 read nothing
+                                     to repair
+gemv_part-signoff   not kept  pass   SIGNOFF PASS, 28 checks and the record written;
+                                     mbist power and drop; own checks
+gemv_top-eco        cut off   none   top from RTL to GDS (detailed route about
+                                     60 min); ECO round 1 and the detailed route
+                                     of round 2, which the stop cut off
+=================== ========= ====== ================================================
+
+``signoff run signoff/gemv_part.toml --release`` passed on the partition's
+database (SIGNOFF PASS, 29 checks). The partition placed 22,616 cells, with
+setup +27.9 ps at SS and hold +0.7 ps at FF (a scan link into
+``gen_group[0].u_ctrl.pairs_left[1]``). The top's ECO round 1 read 7 slew
+misses (the worst 553 ps), setup +0.5 ps and hold -10.4 ps in its own timing
+view; it buffered the 16 ports ``scan_out[80]`` to ``scan_out[95]`` at their
+pins, 4 slew nets and the 4 split clock gates of the result buffer, and
+placed 77 hold buffers: 124 new or resized cells, 245 touched nets, and
+10,191 nets of neighbouring cells rerouted (detailed route 66.6 min). Round 2
+read setup +54.4 ps and hold -1.1 ps (``u_result_buffer.spare_data[214]/D``)
+and placed 27 hold buffers, which took 7,956 neighbouring nets off their
+wires. Most of the ECO's route time goes to those neighbours: the stage
+reroutes every net of a cell within 10 um of a new one, and only 1,162 of
+the rerouted nets touch a partition.
 
 Run rel_2d16826
 ---------------
