@@ -180,7 +180,11 @@ through the tree stage at 4 threads, against the same views of
 946 at port registers, 127 between registers, none shared). Sign-off's
 ``rtl`` check (7 of 7 items) and its gate-level runs (24 of 24) then passed
 on the tree stage's database, given to ``signoff run --only`` as the final
-one with ``-D results=``. The routed top was not built in that run.
+one with ``-D results=``. The routed top was not built in that run, and
+the project's scan chain check was not run on it. Neither sign-off check
+can see a forked chain (``rtl`` compares with ``scan_en`` at 0), and the
+release run ``rel_660f6d1`` found three forked chains on the top at this
+stage; the record of sign-off runs gives the cause and the correction.
 
 What was not tried
 ------------------
