@@ -304,10 +304,13 @@ proc take_wires {nets} {
   }
 }
 
-# Take the wires off the touched nets, and off the nets of every cell within 10 um of a new one.
-# A new cell beside a kept one can leave the kept cell's pin with no access to its old
-# wire, and detailed routing then stops with DRT-1231 once it rips that wire up.
-# On the top a reach of 2 um still left one such pin.
+# Take the wires off the touched nets, and off the nets of every cell within ECO_NEIGHBOUR_REACH um
+# of a new one. A new cell beside a kept one can leave the kept cell's pin with no access to
+# its old wire, and detailed routing then stops with DRT-1231 once it rips that wire up.
+# The reach is kept short, because every net rerouted here can change its delay. With a reach
+# of 10 um, the top's rounds rerouted 4,485 to 10,191 nets for 26 to 124 new cells, and the
+# reroute moved repaired hold endpoints by up to 25 ps, so that each round left new misses
+# (run rel_660f6d1).
 # A net whose pins the edits reconnected has already lost its wires in the database.
 set taken 0
 dict for {name one} $touched {
@@ -317,7 +320,8 @@ dict for {name one} $touched {
     incr taken
   }
 }
-set neighbours [neighbour_nets $block $new_cells [expr {10 * $dbu}]]
+set reach [expr {round($::env(ECO_NEIGHBOUR_REACH) * $dbu)}]
+set neighbours [neighbour_nets $block $new_cells $reach]
 take_wires $neighbours
 set kept 0
 foreach net [$block getNets] {
@@ -326,18 +330,53 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 978 "eco: [dict size $touched] touched nets to route ($taken of them had wires left to take off), [dict size $neighbours] nets of neighbouring cells rerouted, $kept nets keep their wires"
+
+# The last pin that a stopped detailed route named as having no access point, read from the route's log
+proc pin_without_access {log} {
+  set pin ""
+  set file [open $log]
+  while {[gets $file line] >= 0} {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+  }
+  close $file
+  return $pin
+}
+
+# Detailed route. When it stops on a pin without access (DRT-1231), take the wires off the nets
+# of that pin's cell and of the cells within the reach of it, and route again. After
+# ECO_ACCESS_RETRIES such stops, take the wires off the nets of every cell within 20 um of a
+# new cell, as a last resort that reroutes many nets.
 set started [clock seconds]
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_round${round}_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} error]} {
+set route_log $::env(RESULTS_DIR)/6_0_eco_round${round}_route.txt
+set stops 0
+while 1 {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route {*}$route_args} error]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
   if {![string match *DRT-1231* $error]} {
     error $error
   }
-
-  # Route again with the nets of every cell within 20 um of a new one taken off
-  set neighbours [neighbour_nets $block $new_cells [expr {20 * $dbu}]]
-  take_wires $neighbours
-  utl::warn FLW 981 "eco: detailed route stopped on a pin without access, so [dict size $neighbours] nets within 20 um of the new cells are routed again"
-  detailed_route {*}$route_args
+  incr stops
+  if {$stops > $::env(ECO_ACCESS_RETRIES)} {
+    set neighbours [neighbour_nets $block $new_cells [expr {20 * $dbu}]]
+    take_wires $neighbours
+    utl::warn FLW 981 "eco: detailed route stopped $stops times on a pin without access, so [dict size $neighbours] nets within 20 um of the new cells are routed again"
+    detailed_route {*}$route_args
+    break
+  }
+  set pin [pin_without_access $route_log]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$slash < 1 || $inst eq "NULL"} {
+    utl::error FLW 984 "eco: detailed route stopped with DRT-1231, and its log $route_log names no cell of this block (pin '$pin')"
+  }
+  set nets [neighbour_nets $block [list $inst] $reach]
+  take_wires $nets
+  utl::warn FLW 985 "eco: detailed route stopped on pin $pin without access, so the [dict size $nets] nets within reach of its cell are routed again"
 }
 utl::info FLW 979 "eco: detailed route of round $round took [expr {([clock seconds] - $started) / 60.0}] minutes"
 
