@@ -37,3 +37,4 @@ rel_660f6d1_part_mbist,gemv_part,signoff,,,,,,,,660f6d1,power and drop in mbist 
 rel_660f6d1_top,gemv_top,signoff,44.6,0,-7.5,,0,2423,14239,660f6d1,same run; three ECO rounds each left a new hold miss; SIGNOFF FAIL on slack (hold -7.5 ps at FF) and the own scan chain check failed (3 chains forked by the chain order); 104703 cells as placed in all; drop 0.57% VDD and 0.63% VSS (estimates)
 rel_660f6d1_top_mbist,gemv_top,signoff,,,,,,,,660f6d1,power and drop in mbist on the BIST run: 172.7 mW; drop 0.57% VDD and 0.54% VSS (estimates)
 eco_t1_top,gemv_top,signoff,43.2,0,3.0,,0,2435,14392,2cc9f11,trial on a copy of rel_660f6d1's routed top (its chains still forked): the ECO alone with a 15 ps hold margin on functional and port paths; round 3 clean; sign-off passes every design check and fails only record (release 1.0's figures); 104856 cells as placed in all
+eco_t3_top,gemv_top,final,10.4,0,4.7,,,,14333,92d7c3f,trial: the ECO stage alone at 14 threads on eco_t2's routed top before its ECO; neighbours within 2 um rerouted; the ECO's own figures (FF hold; setup in its multi-corner view); round 3 clean; cells by an own count; sign-off not run

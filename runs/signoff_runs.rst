@@ -189,6 +189,34 @@ must cover and which a reroute moves. The ECO's margin treats the effect;
 the skew between the result buffer's gated and ungated trees is its cause,
 and it is not corrected.
 
+``eco_t3``: the ECO stage alone, at 14 threads, on ``eco_t2``'s routed top
+before its ECO, with the ECO of commit 92d7c3f. On ``eco_t2``'s round-2
+miss the cause was read on the extracted wires: the path from
+``gen_buffer[3].entry[3][25]`` to ``spare_data[217]/D`` read +16.0 ps at FF
+before round 1, which left it alone as above its margin, and -6.7 ps after.
+Its clock arrivals moved by less than 1 ps. Its net ``_05841_``, a two-pin
+net of about 100 um whose pins the round did not change, was rerouted as a
+neighbour of a new cell, and its load fell from 17.0 to 10.2 fF and its wire
+delay from 36.8 to 17.1 ps. The ECO of commit 92d7c3f therefore reroutes the
+nets within 2 um of a new cell in place of 10 um, and on a pin without access
+(DRT-1231) reroutes the nets near that pin alone:
+
+===== ================= ============= ======= ============= ========
+round hold, setup read  new or        touched rerouted      detailed
+      by the ECO        resized cells nets    neighbours    route
+===== ================= ============= ======= ============= ========
+1     -10.1, -21.6 ps   214           430     4,396         15.7 min
+2     -6.7, +10.3 ps    122           242     2,480         15.9 min
+3     +4.7, +10.4 ps    none, clean
+===== ================= ============= ======= ============= ========
+
+No route stopped on a pin without access. The stage took 40 minutes, and the
+final database holds 14,333 cells as placed by an own count (every cell but
+taps, fill, decaps and the four partitions), so 4 x 22,616 + 14,333 =
+104,797. ``signoff run`` was not run on it: the release run at commit
+92d7c3f rebuilds the same top, since the flow gave the same databases at 8
+and 14 threads.
+
 
 Run rel_dcc0d7a
 ---------------
