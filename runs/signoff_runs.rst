@@ -1,7 +1,7 @@
 Sign-off runs of both levels
 ============================
 
-``make signoff`` was run five times, each on the 15-core machine. For
+``make signoff`` was run six times, each on the 15-core machine. For
 release 1.0 it ran three times at 8 cores. The first two, at commits 7cb1370
 (``rel_7cb1370``, a clean checkout with an empty build folder) and 440626d
 (``rel_440626d``, the same build folder), ended with status 1 and are kept
@@ -9,11 +9,85 @@ below for their findings. The third, ``rel_2d16826``, is release 1.0's run:
 it ran at commit 2d16826 in a new clean checkout with an empty build folder
 and ended with status 0.
 
-For release 1.1 it ran twice, each in a new clean checkout with an empty
-build folder. ``rel_dcc0d7a`` (commit dcc0d7a, 8 cores) was cut off by a
-machine stop during the top's second ECO round. ``rel_660f6d1`` (commit
-660f6d1, which adds only the report excerpt writer to dcc0d7a, 14 cores) is
-release 1.1's run.
+For release 1.1 it ran three times, each in a new clean checkout with an
+empty build folder. ``rel_dcc0d7a`` (commit dcc0d7a, 8 cores) was cut off by
+a machine stop during the top's second ECO round. ``rel_660f6d1`` (commit
+660f6d1, which adds only the report excerpt writer to dcc0d7a, 14 cores)
+ended with status 1: its top failed hold and the project's scan chain check.
+``rel_92d7c3f`` (commit 92d7c3f, with the corrected chain order and the ECO
+that reroutes only the nets near its new cells, 14 cores) ended with status
+0 and is release 1.1's run.
+
+Run rel_92d7c3f
+---------------
+
+``make signoff NUM_CORES=14 SIGNOFF_RECORD=--record``, started at 23:32 and
+ended at 02:49 with status 0 (3 h 16 min). Beside the run ran the
+partition's ``--release`` run, and nothing else. Times come from
+``build/signoff_steps.csv``.
+
+=================== ========= ====== ================================================
+step                wall time status note
+=================== ========= ====== ================================================
+gemv_part-eco       36 m 50 s pass   partition from RTL to GDS, detailed route
+                                     26 m 16 s (14 threads); the ECO's round 1
+                                     read setup +17.6 ps and hold +0.7 ps and left
+                                     the database as it was
+gemv_top-views      47 s      pass
+gemv_part-signoff   11 m 38 s pass   SIGNOFF PASS, 28 checks and the record written;
+                                     mbist power and drop; own checks; beside the
+                                     top's flow
+gemv_top-eco        1 h 57 m  pass   top from RTL to GDS (detailed route 24 m 46 s),
+                                     then three ECO rounds (detailed route 21.2 and
+                                     45.5 min, the third round clean)
+gemv_top-signoff    22 m 11 s pass   SIGNOFF PASS, 29 checks and the record written;
+                                     mbist power and drop; own checks, the scan
+                                     chain check among them
+check-own-flat-...  7 m 50 s  pass   setup +26.7 ps at SS, hold +1.1 ps at FF, in
+                                     func and mbist; shift passes too
+check-own-cell-...  1 s       pass   4 x 22,616 + 14,253 = 104,717 cells as placed,
+                                     limit 105,000
+handoff             11 m 1 s  pass   every view of both levels read back; the test
+                                     maps compared with the written netlists
+record              2 s       pass   hold buffers by class
+total               3 h 16 m
+=================== ========= ====== ================================================
+
+The partition came out as in ``rel_660f6d1`` and ``rel_dcc0d7a``, figure for
+figure, and its routed picture is byte for byte the same. Its detailed route
+took 26 m 16 s against 38 m 46 s, with no trial beside it. The top is not
+``eco_t2``'s before its ECO: the run's round 1 read 7 slew misses, setup
+-9.7 ps and hold -15.2 ps, where ``eco_t2``'s read none, -21.6 ps and
+-10.1 ps, so the flow's top differs between 8 and 14 threads, or between the
+two versions of the chain order's code, which were meant to give the same
+chains. Which of the two it is was not looked into.
+
+===== ================= ============= ======= ============= ========
+round hold, setup read  new or        touched rerouted      detailed
+      by the ECO        resized cells nets    neighbours    route
+===== ================= ============= ======= ============= ========
+1     -15.2, -9.7 ps    277           546     5,113         21.2 min
+2     -5.9, +38.3 ps    57            114     1,891 + 68    45.5 min
+                                              + 90
+3     +4.3, +38.8 ps    none, clean
+===== ================= ============= ======= ============= ========
+
+Round 1 also buffered 16 output ports and gave four clock gates three clock
+buffers each. Round 2's detailed route stopped twice on a pin without
+access (DRT-1231), on ``u_result_buffer.gen_buffer[0].entry[2][17]/D`` and
+``gen_buffer[2].entry[2][11]/D``, each in the router's third iteration
+about 13 minutes in; the ECO took the wires off the 68 and 90 nets near
+each, and the third attempt finished. Sign-off read the top's hold at
++4.3 ps at FF (+7.8 ps at SS, +10.1 ps at TT), the same as round 3. The
+worst hold path runs from ``gen_buffer[3].entry[3][12]`` to
+``spare_data[204]/D`` of the result buffer.
+
+``signoff run signoff/gemv_part.toml --release`` passed on the partition's
+database (SIGNOFF PASS, 29 checks), beside the top's flow, and ``signoff run
+signoff/gemv_top.toml --release`` on the top's (SIGNOFF PASS, 30 checks),
+beside the run's flat timing and hand-off, each at 4 cores with its own
+output folder. ``make record-boundary-slack`` then wrote the flat slack at
+the partition boundary (the integration notes give it).
 
 Run rel_660f6d1
 ---------------
