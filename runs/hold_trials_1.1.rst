@@ -14,7 +14,7 @@ Trials
 ------
 
 ====== ============================================== ====== ===== ===== ====== ==== ======
-trial  change                                         cells  shift ports other bank shared
+trial  change                                         cells  shift ports other  bank shared
 ====== ============================================== ====== ===== ===== ====== ==== ======
 1.0    release 1.0, one pass at 20 ps, BUFx2          7,196  6,057 859   181    99   914
 e0     HB4 free for hold, functional pass first,      4,374  3,426 265   658    25   0
@@ -193,3 +193,13 @@ An order that follows each leaf's clock arrival, so that a link always
 captures earlier than it launches, was not tried, because it would lengthen
 the links further. The partition's own clock tree, whose gated and ungated
 branches part at the ``clk`` port, was left as it is.
+
+The release run
+---------------
+
+The release run ``rel_92d7c3f`` built both levels from a clean checkout with
+the corrected chain order and an ECO that reroutes only the nets within
+2 um of its new cells, and both passed sign-off: 1,706 hold cells on the
+top and 993 in the partition, 104,717 cells as placed in all. The release
+record gives its figures beside release 1.0's, and the record of sign-off
+runs its steps and the ECO's rounds.
