@@ -40,5 +40,5 @@ eco_t1_top,gemv_top,signoff,43.2,0,3.0,,0,2435,14392,2cc9f11,trial on a copy of 
 eco_t3_top,gemv_top,final,10.4,0,4.7,,,,14333,92d7c3f,trial: the ECO stage alone at 14 threads on eco_t2's routed top before its ECO; neighbours within 2 um rerouted; the ECO's own figures (FF hold; setup in its multi-corner view); round 3 clean; cells by an own count; sign-off not run
 rel_92d7c3f_part,gemv_part,signoff,27.9,0,0.7,,0,3542,22616,92d7c3f,release 1.1's run: make signoff NUM_CORES=14 from a clean checkout with an empty build folder; detailed route 26 min; ECO round 1 clean; the same partition as rel_660f6d1; SIGNOFF PASS; --release PASS; drop 0.60% VDD and 0.43% VSS (estimates)
 rel_92d7c3f_part_mbist,gemv_part,signoff,,,,,,,,92d7c3f,power and drop in mbist on the BIST run: 28.81 mW; drop 0.60% VDD and 0.28% VSS (estimates)
-rel_92d7c3f_top,gemv_top,signoff,35.7,0,4.3,,0,2420,14253,92d7c3f,same run; three ECO rounds (hold -15.2; -5.9; +4.3 ps clean); SIGNOFF PASS; own checks pass; flat timing setup +26.7 and hold +1.1 ps; 104717 cells as placed in all; drop 0.57% VDD and 0.63% VSS (estimates)
+rel_92d7c3f_top,gemv_top,signoff,35.7,0,4.3,,0,2420,14253,92d7c3f,same run; three ECO rounds (hold -15.2; -5.9; +4.3 ps clean); SIGNOFF PASS; --release PASS; own checks pass; flat timing setup +26.7 and hold +1.1 ps; 104717 cells as placed in all; drop 0.57% VDD and 0.63% VSS (estimates)
 rel_92d7c3f_top_mbist,gemv_top,signoff,,,,,,,,92d7c3f,power and drop in mbist on the BIST run: 172.7 mW; drop 0.57% VDD and 0.53% VSS (estimates)
