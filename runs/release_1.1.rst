@@ -155,8 +155,8 @@ which this release answers. These are new or changed:
   paths; the skew itself is not corrected.
 * The ECO reroutes the nets of every cell within 2 um of a new one. A
   rerouted long net can lose delay (one lost 20 ps in trial ``eco_t3``), so
-  functional and port paths are repaired to 15 ps, and a round that finds
-  nothing to mend is the only proof that the last reroute left none.
+  functional and port paths are repaired to 15 ps, and when the last allowed
+  round still mends, only sign-off shows what its reroute left.
   In this run round 3 found nothing to mend.
   Its fallback after four stops on a pin without access, a reroute of every
   net within 20 um of the new cells, was not needed in this run and has
