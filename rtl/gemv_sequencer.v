@@ -170,7 +170,9 @@ module gemv_sequencer (
 
     // Hold events for one AXI edge
     // Each trigger is held for exactly two core cycles, so exactly one AXI
-    // edge samples it whatever the phase.
+    // edge samples it whatever the phase. The hold finishes its second cycle
+    // in reset, because a trigger at the edge at which the reset takes effect
+    // (the last result beat, say) has already happened.
     wire [7:0] trigger = {
         bist_ok,
         bist_finish & bist_failed,
@@ -188,7 +190,7 @@ module gemv_sequencer (
     always @(posedge clk) begin
         if (!rst_n) begin
             event_first <= 8'd0;
-            event_hold  <= 8'd0;
+            event_hold  <= event_first;
         end else begin
             event_first <= trigger;
             event_hold  <= trigger | event_first;

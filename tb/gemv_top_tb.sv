@@ -1349,6 +1349,7 @@ module gemv_top_tb;
         integer low_run;
         integer held;
         integer abandoned;
+        integer phase;
         logic [1:0] response;
         taken_after = 0;
         refused_by_reset = 0;
@@ -1479,6 +1480,36 @@ module gemv_top_tb;
         set_irq(IRQ_LOW);
         status_check(32'h0);
         $display("%s: core reset taken with %0d weight beats held, no result beat after it", test_name, held);
+
+        // Take the last result beat at the edge at which the core reset takes
+        // effect, once on an aclk edge and once between two. The beat is
+        // accepted, so the layer is complete and DONE must be recorded.
+        for (phase = 0; phase < 2; phase = phase + 1) begin
+            set_stalls(0, 0, 0, 0, 1);
+            prepare_layer(32, 8);
+            res_blocked = 1'b1;
+            set_irq(IRQ_ANY);
+            start_layer();
+            while (!res_valid)
+                @(posedge clk);
+            @(posedge aclk);
+            if (phase == 1)
+                @(posedge clk);
+            res_blocked <= #(DRIVE) 1'b0;
+            rst_n <= #(DRIVE) 1'b0;
+            clk_cycles(10);
+            rst_n <= #(DRIVE) 1'b1;
+            feed_on = 1'b0;
+            clk_cycles(8);
+            if (res_taken != lay_passes)
+                fail($sformatf("last result beat not taken at the edge at which the core reset takes effect (phase %0d)", phase));
+            status_check(DONE | CORE_RESET);
+            set_irq(IRQ_HIGH);
+            write_check(STATUS, DONE | CORE_RESET, OKAY);
+            set_irq(IRQ_LOW);
+            status_check(32'h0);
+            $display("%s: last result beat taken as the core reset takes effect, DONE recorded (phase %0d)", test_name, phase);
+        end
 
         // Run a complete layer with new activations
         set_stalls(5, 5, 10, 2, 100);
