@@ -124,6 +124,9 @@ check-own-faults:
 	}; \
 	CHECK_NETLIST=tests/cases/macro_slack_case.v CHECK_TOP=macro_case CHECK_SDC=tests/cases/macro_slack_case.sdc CHECK_SPEF=none \
 	  expect_miss macro_slack $(OWN_STA) scripts/check_macro_slack.tcl; \
+	CHECK_NETLIST=tests/cases/flat_timing_top.v CHECK_PART_NETLIST=tests/cases/macro_slack_flat_part.v \
+	  CHECK_SDC=tests/cases/macro_slack_flat.sdc CHECK_SPEF=none \
+	  expect_miss macro_slack_flat $(OWN_STA) scripts/check_macro_slack.tcl; \
 	CHECK_NETLIST=tests/cases/vt_share_slvt_heavy.v \
 	  expect_miss vt_share $(OWN_OPENROAD) scripts/check_vt_share.tcl; \
 	CHECK_DB=tests/cases/utilization_overfull.def UTIL_MAX_PCT=70 \

@@ -89,6 +89,28 @@ if {$tree_built} {
 }
 puts "load: $mode mode from $sdc"
 
+# Derate the SRAMs of a flat run as the partition's constraints do, because
+# the top's constraints hold no SRAM. The lines are read from the partition's
+# file, so that both levels keep one figure.
+if {$flat} {
+  set part_sdc [env_or CHECK_PART_SDC constraints/gemv_part_common.sdc]
+  need_file $part_sdc "partition constraints"
+  set handle [open $part_sdc]
+  set derates 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_timing_derate\s.*fakeram_256x64} $line]} {
+      eval $line
+      incr derates
+    }
+  }
+  close $handle
+  if {$derates != 2} {
+    puts "CHECK ERROR: expected an early and a late SRAM derate in $part_sdc, found $derates lines"
+    exit 2
+  }
+  puts "load: SRAM derate from $part_sdc"
+}
+
 # The top holds the BIST select of its own collars only, because the
 # partition views hide theirs. Hold each copy's select in a flat run, as the
 # partition's mbist constraints do.

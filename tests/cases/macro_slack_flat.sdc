@@ -1,0 +1,5 @@
+# Clock of the flat SRAM stand-in
+
+create_clock -name clk -period 320 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports data]
+set_output_delay 0 -clock clk [get_ports result*]
