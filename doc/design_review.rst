@@ -101,7 +101,7 @@ column names the test or run that covers it.
        halved the throughput bar.
      - medium
      - The goal divides the fixed 1,048,576 multiplies of the workload layer
-       by the measured cycles and requires 54, a figure set for G = 4 (R17).
+       by the measured cycles and requires 40.5 at G = 3 (R17).
      - Goals check of the top
    * - R11
      - The cell ceilings of 44,000 and 23,000 pass a design three times the
@@ -158,8 +158,7 @@ column names the test or run that covers it.
      - medium
      - ``LANE_GROUPS`` is 3, about 94,000 cells. The workload then takes
        22,609 cycles (46.38 MACs a cycle), which meets the required 13.5 G
-       (40.5) but not the locked bar of 54. The bar stays open until it is
-       locked again for G = 3.
+       (40.5), the bar of the top's locked sign-off limits.
      - Workload run (``layer_cycles``), goals check of the top
    * - R18
      - The credit loop table counted the top's credit counter and the

@@ -204,11 +204,13 @@ bit   name          set when
 Bits 1 to 7 are sticky and are cleared by writing 1. BIST_FAIL is also
 cleared when a BIST pass starts, and is set together with BIST_DONE at the end
 of a pass. IRQ_ENABLE bit 0 reads 0. BIST_RESULT of a macro that passed reads
-exactly 0. CORE_RESET is also set when the AXI4-Lite domain leaves reset while
-the core reset is still in effect, as after power-up when the AXI4-Lite
+exactly 0. CORE_RESET is also set when the AXI4-Lite reset ends at or before
+the edge at which the core reset ends, as after power-up when the AXI4-Lite
 domain leaves reset first. Clear it before you enable its interrupt.
 ``irq`` is high while any STATUS bit from 1 to 7 is set together with its
-IRQ_ENABLE bit.
+IRQ_ENABLE bit. It is a register and follows STATUS and IRQ_ENABLE one
+``aclk`` cycle later, so a write to IRQ_ENABLE changes ``irq`` at the ``aclk``
+edge after its response is given.
 
 Addresses are decoded on all 12 bits, so an address that is not a multiple
 of 4 is unmapped. Reads of unmapped addresses return 0 with SLVERR, and writes
@@ -219,10 +221,11 @@ low, or with neither command bit set, does nothing and is answered with OKAY.
 The slave takes one write and one read at a time. It accepts a write address
 and its data in either order, and takes no new write until the previous write
 response has been accepted. Counted in ``aclk`` cycles from the cycle in which
-both address and data have been taken, a write to CTRL is answered 2 cycles
-later and every other write 1 cycle later. A read returns its data in the
-cycle after the address is accepted. ``s_axi_wdata[31:17]`` and
-``s_axi_wstrb[3]`` are not read.
+both address and data have been taken, a write to CTRL that carries a
+command is answered 2 cycles later (1 cycle, with SLVERR, when the core reset
+took effect before the write was taken), and every other write 1 cycle later.
+A read returns its data in the cycle after the address is accepted.
+``s_axi_wdata[31:17]`` and ``s_axi_wstrb[3]`` are not read.
 
 Where requests meet
 -------------------
@@ -234,7 +237,10 @@ START while BUSY                                 refused, START_BUSY set, the ru
 BIST_START while BUSY                            refused, BIST_BUSY set, the running operation goes on
 START with K or R out of range                   refused, START_RANGE set, nothing starts
 START with K or R out of range while BUSY        refused, START_BUSY set alone
-START and BIST_START in one write                START is taken first, and BIST_START then sees its BUSY
+START and BIST_START in one write                START is judged first. BIST_START is refused with
+                                                 BIST_BUSY when START is taken, and runs when START is
+                                                 refused for its range (START_RANGE set)
+START that meets the last result beat of a layer refused with START_BUSY or taken, the order is free
 write to K or R during a layer                   stored, used by the next START
 read of BIST_RESULT during a pass                returns the pass so far, which is 0 from the BIST_START
                                                  response until the pass finds a failure; valid once
@@ -245,8 +251,15 @@ activation write and a read on one bank          cannot meet, because the load p
                                                  weight beat is accepted
 weight or activation beat outside its phase      refused, ready stays low
 extra weight or activation beats                 refused, ready stays low
-write to CTRL while the core is in reset         not accepted until the core reset ends; a write already
-                                                 accepted is answered with SLVERR and has no effect
+write to CTRL while the core is in reset         not accepted until the core reset ends. A command
+                                                 already accepted is answered with SLVERR and has no
+                                                 effect
+START or BIST_START as a reset takes effect      a command on its way to the core when a reset of either
+                                                 domain takes effect is taken or lost, the order is free.
+                                                 A core reset abandons a taken command (the write is
+                                                 answered OKAY) and answers a lost one with SLVERR. After
+                                                 an AXI4-Lite reset, BUSY shows whether it runs
+write of 1 to a STATUS bit as its event sets it  the bit stays set when both fall in one ``aclk`` cycle
 ================================================ ==========================================================
 
 Resets
@@ -265,17 +278,24 @@ A core reset alone abandons any layer or BIST pass, empties the weight FIFOs
 and the result buffers, restores every credit and clears BUSY and the BIST
 results. An abandoned BIST pass sets neither BIST_DONE nor BIST_FAIL. The
 contents of the activation banks are undefined afterwards. The
-AXI4-Lite registers keep their values, CORE_RESET is set, and the slave takes
-no new access until the core reset has ended.
+AXI4-Lite registers keep their values and CORE_RESET is set. An event at the
+edge at which the core reset takes effect is recorded, so a layer whose last
+result beat is accepted at that edge sets DONE.
 
 The AXI4-Lite ready outputs fall within 4 ``clk`` cycles of the core reset
-taking effect. ``irq`` rises within 8 ``clk`` cycles of the event that sets
-its STATUS bit.
+taking effect. Once they have fallen, the slave takes no new access until the
+core reset has ended. A write taken before they fall is stored and answered
+OKAY, except a CTRL write that carries a command, which is answered SLVERR
+and has no effect. ``irq`` rises within 8 ``clk`` cycles of the event that
+sets its STATUS bit.
 
-An AXI4-Lite reset alone returns every register to 0 and lowers ``irq``. A
-running layer or BIST pass goes on, and BUSY shows its state once the reset
-has ended. A DONE or BIST_DONE that falls inside the AXI4-Lite reset is not
-recorded.
+An AXI4-Lite reset alone returns K, R, IRQ_ENABLE and STATUS bits 1 to 7 to
+0 and lowers ``irq``. CONFIG keeps its value, and BUSY and BIST_RESULT follow
+the core. A running layer or BIST pass goes on, and BUSY shows its state once
+the reset has ended. DONE is recorded when the last result beat is accepted
+at or after the edge at which the AXI4-Lite reset ends, and not when it is
+accepted before that edge. BIST_DONE follows the same rule at the end of a
+BIST pass.
 
 Partition ports
 ---------------

@@ -57,8 +57,7 @@ cells in all                 about        about
 ============================ ============ ============
 
 G = 3 lands 6% below the target and G = 4 27% above it, so ``LANE_GROUPS``
-is 3. The throughput goal in the sign-off limits was locked for G = 4 and is
-not met at G = 3 (see `Status`_).
+is 3.
 
 Data flow and mapping
 ---------------------
@@ -184,7 +183,8 @@ Top level
 
 Every data register at the ports, the spine and the partition boundaries
 loads in every cycle without an enable, and a valid bit beside it qualifies
-the data. Each broadcast input of the partitions comes from one spine
+the data. The exception is the partition's input registers of ``wt_data``,
+``act_addr`` and ``act_data``, which load only with their valid. Each broadcast input of the partitions comes from one spine
 register.
 
 A weight beat passes the port register, one spine register and the
@@ -280,7 +280,9 @@ The peak rate is 48 MACs a cycle. The workload layer of 4,096 rows by 512
 columns holds 1,048,576 multiplies, and at the required average of 40.5 MACs
 a cycle it must end within 25,891 cycles. The count runs in core cycles from
 the first activation beat accepted to the last result beat accepted, with
-both streams always valid and ``res_ready`` always high.
+both streams always valid and ``res_ready`` always high. Counted so, a layer
+at full rate takes W + 2S R/8 + 4 + slip + 12 cycles, with the slip of the
+section on bank conflicts.
 
 At K = 512, W is 64 and S is 22, so group 2 carries 20 words and two words
 of padding. A pass is 44 beats, and the 512 passes take 22,528 weight beats.
@@ -394,8 +396,10 @@ assert the reset and two to release it, and the synchronous resets act at the
 edge after that.
 
 Every ready and valid output is gated by the synchronized reset of its domain
-after its register, so no handshake can complete in the cycle in which a reset
-takes effect. The AXI readies are also held low while the core reset is in
+after its register. A handshake sampled at the edge at which a reset takes
+effect completes, and none completes after it until the reset ends. The
+sequencer's event hold finishes its second ``clk`` cycle in reset, so an
+event raised at that edge still reaches the AXI domain. The AXI readies are also held low while the core reset is in
 effect, so that no command is accepted that the core would lose.
 
 The minimum length of each reset counts its own latency, so that the reset
@@ -651,17 +655,15 @@ item                               state
 ================================== ========================================
 workload at G = 3                  22,609 cycles on the RTL, as the model
                                    predicts, 46.38 MACs a cycle
-throughput goal of the top's       open, the locked bar of 54 MACs a cycle
-sign-off limits                    was set for G = 4 and is not met
+throughput goal                    40.5 MACs a cycle at G = 3, a goal of
+                                   the top's locked sign-off limits, met
+die outline                        a goal of the top's locked sign-off
+                                   limits, met
 RTL freeze                         declared
 coverage, RTL                      at least 90% of lines and branches at
                                    both levels, with no exclusions, checked
                                    on every landing
 ================================== ========================================
-
-The throughput goal stands as an open item. At G = 3 the design meets the
-required average of 13.5 G (40.5 MACs a cycle), and the bar must be locked
-again for G = 3 before the top can be signed off.
 
 RTL freeze
 ~~~~~~~~~~
@@ -669,6 +671,4 @@ RTL freeze
 The RTL is frozen. A change to ``rtl/`` now needs a reason from a sign-off
 report, a review finding or a failing test, and its commit names that reason.
 Coverage is part of the checks run on every landing from the freeze on. The
-die outline of the section above belongs to the frozen design. The top's
-locked sign-off limits do not hold it yet, so it stands as an open item until
-they are locked again.
+die outline of the section above belongs to the frozen design.
