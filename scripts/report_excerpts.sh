@@ -10,15 +10,21 @@ set -euo pipefail
 run=${1:?usage: report_excerpts.sh RUN_NAME [BUILD_DIR]}
 build=${2:-build}
 
-# First path of a timing report, with a header that names its source
-first_path() {
+# Path of least slack in a timing report, with a header that names its source.
+# Sign-off's report lists its paths group by group, so the first is not always the worst.
+worst_path() {
   local report=$1 out=$2 what=$3
   [ -s "$report" ] || { echo "report_excerpts: ERROR no report $report" >&2; exit 1; }
   {
-    echo "# $what, run $run: first path of sign-off's $(basename "$report")"
+    echo "# $what, run $run: path of least slack in sign-off's $(basename "$report")"
     echo "# Written by scripts/report_excerpts.sh from $report"
     echo
-    awk '/^Startpoint/ { n++ } n == 1' "$report"
+    awk '
+      /^Startpoint/ { n++ }
+      n > 0 { text[n] = text[n] $0 "\n" }
+      n > 0 && $2 == "slack" { if (best == "" || $1 + 0 < least) { least = $1 + 0; best = n } }
+      END { if (best != "") printf "%s", text[best] }
+    ' "$report"
   } > "$out"
   grep -q "slack" "$out" || { echo "report_excerpts: ERROR no slack line in $report" >&2; exit 1; }
 }
@@ -27,8 +33,8 @@ for level in gemv_part gemv_top; do
   dir=runs/$level/reports
   mkdir -p "$dir"
   timing=$build/signoff/$level/timing/func
-  first_path "$timing/SS/setup.rpt" "$dir/final_setup_ss.txt" "$level, func mode at SS, worst setup path"
-  first_path "$timing/FF/hold.rpt" "$dir/final_hold_ff.txt" "$level, func mode at FF, worst hold path"
+  worst_path "$timing/SS/setup.rpt" "$dir/final_setup_ss.txt" "$level, func mode at SS, worst setup path"
+  worst_path "$timing/FF/hold.rpt" "$dir/final_hold_ff.txt" "$level, func mode at FF, worst hold path"
 
   # The last congestion table of global route
   log=$build/$level/logs/asap7/$level/base/5_1_grt.log
