@@ -112,20 +112,20 @@ across both levels checks the budgets as a whole (every mode, every corner).
 ``make record-boundary-slack`` writes the worst flat slack of any path through
 each interface's pins on all four partitions, with both levels' extracted
 parasitics, into ``build/records/``. The table gives it for the release run
-``rel_92d7c3f`` in picoseconds, setup at SS and hold at FF. ``func`` and
+``rel_7d6aef7`` in picoseconds, setup at SS and hold at FF. ``func`` and
 ``mbist`` gave the same figures.
 
 ============== ====== ============ ============ ============ ============
 interface      pins   func, mbist  func, mbist  shift        shift
                       setup, SS    hold, FF     setup, SS    hold, FF
 ============== ====== ============ ============ ============ ============
-``wt_``        488    +243.5       +24.7        +9,300.5     +24.7
-``act_``       300    +204.3       +80.2        +9,335.9     +114.8
-``psum_``      264    +429.5       +6.3         +9,486.5     +46.2
-``cfg_``       84     +303.0       +112.4       +9,360.0     +112.4
-``bist_``      152    +320.3       +8.4         +9,377.3     +8.4
-``scan_``      160    untimed      untimed      +5,455.9     +68.1
-``rst_n``      4      +91.5        +119.5       untimed      untimed
+``wt_``        488    +239.5       +43.4        +9,296.5     +59.0
+``act_``       300    +225.4       +102.6       +9,282.4     +154.2
+``psum_``      264    +469.6       +15.8        +9,526.6     +34.8
+``cfg_``       84     +247.8       +92.0        +9,304.8     +92.0
+``bist_``      152    +394.1       +15.2        +9,451.1     +15.2
+``scan_``      160    untimed      untimed      +5,418.3     +85.4
+``rst_n``      4      +84.6        +152.6       untimed      untimed
 ``clk``        4      untimed      untimed      untimed      untimed
 ``test_mode``  4      untimed      untimed      untimed      untimed
 ``scan_en``    4      untimed      untimed      untimed      untimed
@@ -137,13 +137,11 @@ An untimed entry has no path to judge. ``clk`` carries only the clock.
 reach no flop, and the top's ``scan_out`` ports are not timed outside
 ``shift``, so ``scan_`` is timed only in ``shift``. In ``shift``,
 the top holds the partitions' ``rst_n`` inactive with ``test_mode``, so it is
-constant there. Hold is worst at FF on every interface; at SS the hold slack
-of ``wt_``, ``psum_`` and ``bist_`` is +82.5, +44.2 and +32.5 ps. ``rst_n``,
+constant there. Hold is worst at FF on every interface. At SS the hold slack
+of ``wt_``, ``psum_`` and ``bist_`` is +117.5, +44.8 and +39.6 ps. ``rst_n``,
 which the partitions' registers take as a synchronous reset, has the smallest
-setup slack of the budgeted interfaces, +91.5 ps at SS. ``psum_`` and
-``bist_`` have the smallest hold slack, +6.3 and +8.4 ps at FF, against
-+14.2 and +18.4 ps in release 1.0 (``rel_2d16826``); release 1.1 places 234
-hold cells at the partition's port registers, where release 1.0 placed 860.
+setup slack of the budgeted interfaces, +84.6 ps at SS. ``bist_`` and
+``psum_`` have the smallest hold slack, +15.2 and +15.8 ps at FF.
 
 Outline and pins
 ----------------

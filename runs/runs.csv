@@ -42,3 +42,7 @@ rel_92d7c3f_part,gemv_part,signoff,27.9,0,0.7,,0,3542,22616,92d7c3f,release 1.1'
 rel_92d7c3f_part_mbist,gemv_part,signoff,,,,,,,,92d7c3f,power and drop in mbist on the BIST run: 28.81 mW; drop 0.60% VDD and 0.28% VSS (estimates)
 rel_92d7c3f_top,gemv_top,signoff,35.7,0,4.3,,0,2420,14253,92d7c3f,same run; three ECO rounds (hold -15.2; -5.9; +4.3 ps clean); SIGNOFF PASS; --release PASS; own checks pass; flat timing setup +26.7 and hold +1.1 ps; 104717 cells as placed in all; drop 0.57% VDD and 0.63% VSS (estimates)
 rel_92d7c3f_top_mbist,gemv_top,signoff,,,,,,,,92d7c3f,power and drop in mbist on the BIST run: 172.7 mW; drop 0.57% VDD and 0.53% VSS (estimates)
+rel_7d6aef7_part,gemv_part,signoff,27.9,0,0.7,,0,3542,22616,7d6aef7,release 1.2's run: make signoff NUM_CORES=14 from a clean checkout with an empty build folder; detailed route 50.6 min on this machine; ECO round 1 clean; the same partition as rel_92d7c3f; SIGNOFF PASS; --release PASS; drop 0.60% VDD and 0.43% VSS (estimates)
+rel_7d6aef7_part_mbist,gemv_part,signoff,,,,,,,,7d6aef7,power and drop in mbist on the BIST run: 28.81 mW; drop 0.60% VDD and 0.28% VSS (estimates)
+rel_7d6aef7_top,gemv_top,signoff,26.6,0,4.6,,0,2399,14173,7d6aef7,same run; sequencer event hold finished in reset; two ECO rounds (hold -3.8; +4.6 ps clean); SIGNOFF PASS; --release PASS; own checks pass; flat timing with the 10% SRAM derate setup +20.1 and hold +1.1 ps; 104637 cells as placed in all; drop 0.57% VDD and 0.64% VSS (estimates)
+rel_7d6aef7_top_mbist,gemv_top,signoff,,,,,,,,7d6aef7,power and drop in mbist on the BIST run: 172.6 mW; drop 0.57% VDD and 0.56% VSS (estimates)

@@ -1,7 +1,7 @@
 Sign-off runs of both levels
 ============================
 
-``make signoff`` was run six times, each on the 15-core machine. For
+``make signoff`` was run seven times, each on a 15-core machine. For
 release 1.0 it ran three times at 8 cores. The first two, at commits 7cb1370
 (``rel_7cb1370``, a clean checkout with an empty build folder) and 440626d
 (``rel_440626d``, the same build folder), ended with status 1 and are kept
@@ -17,6 +17,89 @@ ended with status 1: its top failed hold and the project's scan chain check.
 ``rel_92d7c3f`` (commit 92d7c3f, with the corrected chain order and the ECO
 that reroutes only the nets near its new cells, 14 cores) ended with status
 0 and is release 1.1's run.
+
+For release 1.2 it ran once, ``rel_7d6aef7``, at commit 7d6aef7 (the
+sequencer's event hold finished in reset, and the SRAM derate in the flat
+timing and the top's macro slack), in a new clean checkout with an empty
+build folder at 14 cores, and ended with status 0.
+
+Run rel_7d6aef7
+---------------
+
+``make signoff NUM_CORES=14 SIGNOFF_RECORD=--record``, started at 10:40 and
+ended at 14:55 with status 0 (4 h 14 min). Beside the run ran the local CI
+check of the next commit (16 min, during the top's synthesis and placement)
+and the two ``--release`` runs. Times come from ``build/signoff_steps.csv``.
+The machine was new to the project, and it routed more slowly than the one
+of ``rel_92d7c3f``: the same partition's detailed route took 50 m 35 s
+against 26 m 16 s. The cause was not looked into.
+
+=================== ========= ====== ================================================
+step                wall time status note
+=================== ========= ====== ================================================
+gemv_part-eco       67 m 50 s pass   partition from RTL to GDS, detailed route
+                                     50 m 35 s (14 threads); the ECO's round 1
+                                     read setup +17.6 ps and hold +0.7 ps and left
+                                     the database as it was
+gemv_top-views      2 m 12 s  pass
+gemv_part-signoff   22 m 16 s pass   SIGNOFF PASS, 28 checks and the record written;
+                                     mbist power and drop; own checks; beside the
+                                     top's flow
+gemv_top-eco        2 h 3 m   pass   top from RTL to GDS (detailed route 32 m 46 s),
+                                     then two ECO rounds (detailed route 57.2 min
+                                     in round 1, round 2 clean)
+gemv_top-signoff    34 m 9 s  pass   SIGNOFF PASS, 29 checks and the record written;
+                                     mbist power and drop; own checks, the macro
+                                     slack with the 10% SRAM derate among them
+check-own-flat-...  12 m 23 s pass   setup +20.1 ps at SS, hold +1.1 ps at FF, in
+                                     func and mbist, with the 10% SRAM derate;
+                                     shift passes too
+check-own-cell-...  1 s       pass   4 x 22,616 + 14,173 = 104,637 cells as placed,
+                                     limit 105,000
+handoff             15 m 25 s pass   every view of both levels read back; the test
+                                     maps compared with the written netlists
+record              2 s       pass   hold buffers by class
+total               4 h 14 m
+=================== ========= ====== ================================================
+
+The partition came out as in ``rel_92d7c3f``, figure for figure, and its
+routed picture is byte for byte the same, since the RTL change lies in the
+top. The top differs: synthesis gave 9,777 cells against 9,652, and the
+tree, the chain order and hold repair followed from that.
+
+===== ================= ============= ======= ============= ========
+round hold, setup read  new or        touched rerouted      detailed
+      by the ECO        resized cells nets    neighbours    route
+===== ================= ============= ======= ============= ========
+1     -3.8, +1.9 ps     133           255     4,078 + 72    57.2 min
+2     +4.6, +20.9 ps    none, clean
+===== ================= ============= ======= ============= ========
+
+Round 1 read no slew or load miss, buffered 16 output ports and gave four
+clock gates three clock buffers each. Its detailed route stopped once on a
+pin without access (DRT-1231), in the router's second iteration, on
+``u_result_buffer.spare_data[149]/SE``. The ECO took the wires off the 72
+nets near it, and the second attempt finished. Sign-off read the top's hold
+at +4.6 ps at FF (+8.1 ps at SS, +9.4 ps at TT), the same as round 2. The
+worst hold path runs from ``u_axi_regs.rdata_q[9]`` to ``u_axi_regs.r_q[11]``,
+and the worst setup path (+26.6 ps at SS) from ``res_ready`` into
+``u_sequencer.results[11]``.
+
+Flat timing and the top's macro slack now take the partition's SRAM derate
+(0.90 early, 1.10 late). On this run's netlists and parasitics, the same
+checks with the 5% derate of the top's constraints on the SRAMs read every
+macro's output side about 11 ps better (worst 123.1 ps against 112.2 ps at
+SS in ``func``), and the worst flat slack is unchanged (setup +20.1 ps,
+hold +1.1 ps), because neither worst path passes a macro. These figures
+were read by hand with the flat timing and macro slack scripts, once each
+with the two SRAM derate lines at 0.95 and 1.05.
+
+``signoff run signoff/gemv_part.toml --release`` passed on the partition's
+database (SIGNOFF PASS, 29 checks), beside the top's flow, and ``signoff run
+signoff/gemv_top.toml --release`` on the top's (SIGNOFF PASS, 30 checks),
+beside the run's flat timing and hand-off, each with its own output folder.
+``make record-boundary-slack`` then wrote the flat slack at the partition
+boundary (the integration notes give it).
 
 Run rel_92d7c3f
 ---------------
